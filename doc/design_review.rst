@@ -1,0 +1,67 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan in the Specification chapter carries its fix. The last column
+names the testbench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 16 channels of 3x3 and 16 of 7x7: with nothing holding the input back, row ``n+2`` of channel 31 overwrote row ``n-6`` before the 7x7 window of row step ``n`` read it. Back-to-back 3x3 frames of 10 rows: the next frame restarted the slot index and overwrote row 8 while flush step 10 still read it.
+     - critical
+     - One row counter runs through flush rows and across frames and gives the slot. Rows outside the output row's frame are masked. Row ``n+1`` is accepted only after row step ``n`` has started.
+     - Testbench run ``rows`` (mixes without 9x9, back-to-back frames of 1 to 12 rows)
+   * - R2
+     - One 3x3 channel row, beats back to back: the newest row went through the macro, the last beat completes three lane groups, and requantizers at half the lane rate took two cycles a group. Latency came to 23 to 29 cycles.
+     - critical
+     - The newest row is read from its staging row, lane groups issue on per-word readiness, and two requantizers take one lane group a cycle. The pipeline gives 17 cycles.
+     - Testbench run ``latency`` and the goal ``bench_latency_cycles``
+   * - R3
+     - All channels 3x3: issue looked only at FIFO occupancy, so the 8-entry FIFO was full at cycle 23 with 12 groups still in the pipeline. With ``out_tready`` low for 100 cycles, 9x9 channels issued unchecked.
+     - serious
+     - Requantizers run at the lane rate, and the scheduler counts lane groups from issue until they leave the FIFO and stops issuing at the FIFO depth.
+     - Testbench runs ``all3x3`` and ``backpressure``
+   * - R4
+     - Quarter mix, 16 rows: issuing every channel at each of 20 row steps cost 1.25 times the ideal.
+     - serious
+     - Kernel ``k`` runs at frame row step ``r`` only for ``h <= r <= H-1+h``, and the throughput figure is measured over back-to-back 16-row frames, fill and flush included.
+     - Testbench run ``workload`` and the goal ``throughput_ratio``
+   * - R5
+     - The nearest-to-50,000 rule picked 7 lanes, which needs 10 lane groups a row: 1.105 of the ideal with the barrier. 9 and 10 lanes give 1.125 and 1.109.
+     - serious
+     - ``LANES`` is 6 or 8 only.
+     - Goal ``bench_lanes`` and ``throughput_ratio`` at the built ``LANES``
+   * - R6
+     - ``rst_n`` falling 100 ps after an edge with both streams moving: a synchronizer of scan flops cleared the port registers three edges later, so three transfers completed during reset, and a gated configuration register kept a stale value.
+     - serious
+     - ``reset_sync`` uses ``DFFASRHQNx1`` with scan multiplexers, its output gates ``in_tready``, ``out_tvalid`` and ``cfg_error`` directly, and clock gates in front of reset registers are enabled during reset.
+     - Testbench runs ``reset_traffic`` and ``reset_min``, and the four-state simulation
+   * - R7
+     - A 9x9 last input beat completes three lane groups of nine passes each; deducting only the output beat's own passes left 9x9 eight cycles over on an ideal pipeline.
+     - serious
+     - The figure deducts ``P(k)-1`` for each lane group that waits on the completing beat, and that beat is sent only once the work that does not depend on it has finished.
+     - Testbench run ``latency``
+   * - R8
+     - 32 channels of 9x9 needed 288 words of nine taps and were rejected, as were 28 of 9x9 and 4 of 7x7 (276 words).
+     - moderate
+     - Word 0 of a channel holds its requantization fields and the taps of pass 0, the other taps are packed sixteen to a word, and the last word read is held. Every layer fits in 192 words.
+     - Testbench runs ``all9x9`` and ``workload``
+   * - R9
+     - A hand-built trunk with ``-clk_nets`` over about 60 clock gates left gated branches unbalanced: 84 ps of skew against 80 ps.
+     - moderate
+     - The trunk carries the clock only to the centre of the die, and the tree builder balances every leaf net below it.
+     - Clock-tree run, insertion and skew script (not yet run)
+   * - R10
+     - 8,000 to 9,000 scan flops at 0.3645 um2 took most of the planned 5,300 um2 of cells.
+     - moderate
+     - About 6,900 um2 of cells and a core of about 197 x 131 um, with 54% measured on the scan-swapped netlist at the floorplan.
+     - First synthesis and floorplan, utilization check of the floorplan script

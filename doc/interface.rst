@@ -1,0 +1,346 @@
+Interface
+=========
+
+The DWC engine is seen from outside as two 128-bit AXI4-Stream ports, a status
+output, one clock, one reset and the test pins. This chapter gives everything
+that a testbench or an integrator needs to drive the block and to predict
+every output beat. Internal structure is in the specification chapter.
+
+Ports
+-----
+
+All ports are synchronous to ``clk`` except ``rst_n`` (asserted
+asynchronously), ``scan_clk`` and the test pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1,066 MHz (938 ps)
+   * - ``scan_clk``
+     - in
+     - 1
+     - Test clock, 100 MHz, used for scan shift only
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, asserted asynchronously, released synchronously inside
+   * - ``test_mode``
+     - in
+     - 1
+     - Selects ``scan_clk`` and holds the reset synchronizer out of reset; 0 in operation
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; 0 in operation
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs
+   * - ``in_tdata``
+     - in
+     - 128
+     - Input beat: sixteen INT8 pixels, or one configuration word
+   * - ``in_tvalid``
+     - in
+     - 1
+     - Input beat valid
+   * - ``in_tready``
+     - out
+     - 1
+     - Input beat accepted when both ``in_tvalid`` and ``in_tready`` are high
+   * - ``in_tlast``
+     - in
+     - 1
+     - Last beat of a configuration packet or of a frame row
+   * - ``in_tuser``
+     - in
+     - 1
+     - High on every beat of a configuration packet
+   * - ``out_tdata``
+     - out
+     - 128
+     - Output beat: sixteen requantized INT8 pixels of one channel
+   * - ``out_tvalid``
+     - out
+     - 1
+     - Output beat valid
+   * - ``out_tready``
+     - in
+     - 1
+     - Output beat taken when both ``out_tvalid`` and ``out_tready`` are high
+   * - ``out_tlast``
+     - out
+     - 1
+     - Last beat of one channel's output row (beat 3)
+   * - ``out_tuser``
+     - out
+     - 8
+     - Channel index, beat index and frame start flag of the beat
+   * - ``cfg_error``
+     - out
+     - 1
+     - A malformed configuration packet was seen; the engine is unconfigured
+
+Both streams follow AXI4-Stream handshake rules. Once ``out_tvalid`` is high
+it stays high, with ``out_tdata``, ``out_tlast`` and ``out_tuser`` stable,
+until the beat is taken. ``in_tready`` and ``out_tvalid`` are driven by
+registers and never depend combinationally on ``in_tvalid`` or ``out_tready``.
+
+Pixel and word layout
+---------------------
+
+Pixels are signed INT8 in two's complement. In a 128-bit beat, pixel ``i``
+(0 to 15) is in bits ``8i+7`` to ``8i``. A tile row is 64 pixels wide, so one
+channel row is four beats, and beat ``b`` carries pixels ``16b`` to ``16b+15``.
+
+Input stream
+------------
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet has ``in_tuser`` high on every beat and ``in_tlast``
+high on its last beat only. Beat 0 is the header:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 5:0
+     - ``C``
+     - Number of channels, 1 to 32
+   * - 7:6
+     - reserved
+     - Ignored
+   * - 15:8
+     - ``H``
+     - Frame height in rows, 1 to 255
+   * - 16+2c+1:16+2c
+     - ``kernel[c]``
+     - Kernel code of channel ``c`` (0 to 31): 0 is 3x3, 1 is 5x5, 2 is 7x7, 3 is 9x9
+   * - 127:80
+     - reserved
+     - Ignored
+
+Kernel codes of channels ``c >= C`` are ignored. Beats 1 to ``W`` are
+coefficient words, written to the coefficient store from address 0, where
+``W`` is the sum over channels ``0`` to ``C-1`` of the word count of each
+channel's kernel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kernel
+     - Code
+     - Size ``k``
+     - Taps ``k*k``
+     - Passes ``P``
+     - Words
+   * - 3x3
+     - 0
+     - 3
+     - 9
+     - 1
+     - 1
+   * - 5x5
+     - 1
+     - 5
+     - 25
+     - 3
+     - 2
+   * - 7x7
+     - 2
+     - 7
+     - 49
+     - 6
+     - 4
+   * - 9x9
+     - 3
+     - 9
+     - 81
+     - 9
+     - 6
+
+The words of channel ``c`` start at its base address, the sum of the word
+counts of channels ``0`` to ``c-1``. A layer of 32 channels of 9x9 takes 192
+words, so every layer fits the 256-word store.
+
+Taps are signed INT8, numbered ``t = k*i + j`` in row-major order, where ``i``
+is the kernel row (0 at the top) and ``j`` the kernel column (0 at the left).
+The first word of a channel holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8t+7:8t
+     - tap ``t``
+     - Taps 0 to 8 (``t`` from 0 to 8); for 3x3 these are all the taps
+   * - 87:72
+     - ``scale``
+     - Requantization multiplier, signed 16 bits
+   * - 93:88
+     - ``shift``
+     - Requantization right shift, 0 to 63
+   * - 101:94
+     - ``offset``
+     - Output offset, signed 8 bits
+   * - 127:102
+     - reserved
+     - Ignored
+
+Word ``1 + q`` of the channel (``q`` from 0) holds taps ``9 + 16q`` to
+``24 + 16q``, tap ``t`` in bits ``8u+7`` to ``8u`` with ``u = (t - 9) mod 16``.
+Bytes beyond the last tap of the kernel are ignored.
+
+The packet is accepted as a whole when its last beat arrives with
+``in_tlast`` high at beat ``W``. It is malformed, and sets ``cfg_error``, when
+
+* ``C`` is 0 or greater than 32, or ``H`` is 0 (seen on beat 0),
+* ``in_tlast`` is high on a beat before beat ``W`` (too short),
+* ``in_tlast`` is low on beat ``W`` (too long), or
+* a beat with ``in_tuser`` low arrives before beat ``W``.
+
+A configuration packet is accepted only when the engine is idle (see
+Ordering). Its first beat waits at the port, with ``in_tready`` low, until
+every frame in progress has been completed, computed and sent.
+
+Frames
+~~~~~~
+
+Data beats have ``in_tuser`` low. A frame is ``H`` rows; a row is ``4C`` beats,
+channel 0 first, four beats per channel in pixel order. ``in_tlast`` is
+expected on the last beat of each row but is not used for framing: the engine
+counts ``4C`` beats a row and ``H`` rows a frame. Frames follow one another with
+the same configuration until the next configuration packet. Data beats that
+arrive while the engine is unconfigured (after reset or after an error) are
+accepted and discarded.
+
+Output stream
+-------------
+
+Each output beat carries sixteen requantized pixels of one channel's output
+row: beat ``b`` carries pixels ``16b`` to ``16b+15`` in the layout above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``out_tuser[4:0]``
+     - channel
+     - Channel index ``c``
+   * - ``out_tuser[6:5]``
+     - beat
+     - Beat index ``b`` within the channel row, 0 to 3
+   * - ``out_tuser[7]``
+     - frame start
+     - High on the four beats of a channel's output row 0 of a frame
+   * - ``out_tlast``
+     - row end
+     - High on beat 3 of every channel row
+
+Every frame gives exactly ``H`` output rows for each of its ``C`` channels.
+
+Result
+------
+
+For channel ``c`` with kernel ``k``, half-size ``h = (k-1)/2``, input pixels
+``p[y][x]`` of the frame (zero when ``y`` or ``x`` lies outside the frame, that
+is outside ``0..H-1`` or ``0..63``), taps ``w[i][j]`` and requantization fields
+``scale``, ``shift`` and ``offset``, output pixel ``(y, x)`` is
+
+.. code-block:: text
+
+   acc = sum over i, j in 0..k-1 of p[y-h+i][x-h+j] * w[i][j]      (exact, fits 24 bits signed)
+   prod = acc * scale                                               (40 bits signed)
+   r = prod                                 if shift = 0
+   r = (prod + 2^(shift-1)) >> shift        otherwise, arithmetic shift, 41 bits
+   out = clamp(r + offset, -128, 127)
+
+The convolution is a correlation, as is usual for convolution layers: tap
+``w[0][0]`` meets the pixel at the top left of the window.
+
+Ordering
+--------
+
+Outputs are produced in row steps. Row step ``n`` of the engine's row counter
+computes, for each channel with half-size ``h``, the output row ``n - h``
+(when that row belongs to a frame). A row step ends when every channel due in
+it has been issued; all beats of row step ``n`` leave before any beat of row
+step ``n+1``.
+
+Within a row step, the order of channels is chosen by the group scheduler and
+is free as far as the receiver is concerned: a 9x9 channel goes as soon as its
+input row is staged, any other channel in the order in which its input row
+arrived. The receiver places each beat by its ``out_tuser`` fields and counts
+rows per channel from the frame start flag. Within a channel, the four beats
+of a row leave in beat order, and its rows leave in row order.
+
+Where requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Line-buffer write and read, same macro, same cycle
+     - The read goes first; the write waits in its staging row
+   * - Line-buffer write of row ``n`` of a 9x9 channel, and the read of row ``n-8`` on the same address
+     - The read goes first; the row stays staged until that channel's row step is done
+   * - Coefficient load and pass reads
+     - Cannot meet: a configuration packet is accepted only when the engine is idle
+   * - Configuration packet and data in flight
+     - The packet waits at the port until every frame in progress has been sent
+   * - Configuration packet inside a frame (fewer than ``H`` rows received)
+     - The packet waits at the port; the frame never completes, so the engine stalls until reset. The sender must complete every frame first
+   * - Reset and a transfer in the same cycle
+     - The transfer does not take place: ``in_tready`` and ``out_tvalid`` fall as ``rst_n`` falls
+
+Reset
+-----
+
+``rst_n`` must be held low for at least four ``clk`` cycles. Its falling edge
+takes ``in_tready``, ``out_tvalid`` and ``cfg_error`` low at once, without a
+clock. The reset clears every control register: the engine comes out of reset
+unconfigured, idle, with empty pipelines and with the row counter at 0. Data
+in flight, the line buffer and the coefficient store are lost. ``in_tready``
+rises by the fourth rising edge of ``clk`` after ``rst_n`` rises.
+Output beats that were not taken before the reset are not sent. ``clk`` is the
+only clock in operation, so the reset of that domain is the whole reset.
+
+Throughput and latency
+----------------------
+
+With eight channels of each kernel size, 32 channels in all, and ``L`` lanes
+(``L`` is 8), an output pixel of all channels takes ``152/L`` cycles of lane
+work, and at most 10% more is allowed over back-to-back frames of 16 rows
+(21 cycles at 8 lanes). The input port takes at most one beat every two cycles
+while it writes the line buffer.
+
+The input beat that completes an output beat's windows reaches that output
+beat in at most 20 cycles, with the output always ready and no other work
+pending, less ``P(k) - 1`` cycles for each lane group that waits on that
+input beat. For a 3x3 kernel that is 20 cycles from the last input beat of a
+row to the last output beat of the row above.

@@ -1,0 +1,289 @@
+Specification
+=============
+
+The DWC engine is the depthwise convolution block of one NPU tile. It takes
+INT8 activations on a 128-bit AXI4-Stream port, convolves each channel with
+its own 3x3, 5x5, 7x7 or 9x9 kernel, requantizes the sums to INT8 and sends
+them on a second 128-bit stream. In MixConv layers the channel groups of one
+layer use different kernel sizes at the same time, and the engine runs them
+together. It is one flat level named ``dwc`` on ASAP7, clocked at 1,066 MHz
+(938 ps), with about 50,000 standard cells and ten ``fakeram_256x64`` macros.
+
+The ports, packet formats, arithmetic and ordering rules are in the Interface
+chapter. This chapter describes how the engine produces that behaviour.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``stream_in``
+     - Input skid register, packet parser, row, channel and beat counters
+   * - ``config_unit``
+     - Layer configuration, kernel code and coefficient base of each channel, coefficient load, ``cfg_error``
+   * - ``line_buffer``
+     - Eight macros, one row slot each, staging rows and their write queue, read-before-write ordering
+   * - ``window_former``
+     - Row rotation and the window register of nine rows by ``LANES+8`` columns
+   * - ``group_scheduler``
+     - Row steps, per-word readiness, choice of the next channel, pass and lane-group sequencing, result credits
+   * - ``tap_select``
+     - For each pass, one window row for each of the nine multiplier slots, then each lane's column
+   * - ``coef_store``
+     - Two macros read as one 128-bit word, the last word held, tap alignment, tap registers copied for each pair of lanes
+   * - ``lane`` (``LANES`` copies)
+     - Nine signed 8x8 multipliers, adder tree and 24-bit accumulator
+   * - ``result_fifo``
+     - Lane-group results waiting for a requantizer
+   * - ``requantizer`` (two copies)
+     - Scale, round, shift and saturate to INT8, half a lane group a cycle each
+   * - ``stream_out``
+     - Packs sixteen pixels into a beat, output skid register
+   * - wrappers
+     - ``sram_256x64``, ``clock_gate``, ``reset_sync`` and ``clock_mux`` around kit cells
+
+``LANES`` is the sizing parameter in the package ``dwc_pkg``. A channel row
+takes ``GROUPS = ceil(64/LANES)`` lane groups. Only 6 and 8 lanes meet the
+throughput limit, because 7, 9 and 10 need as many lane groups as a smaller
+count (see Throughput). The first synthesis sets ``LANES`` to 6 or 8,
+whichever comes nearer 50,000 cells.
+
+Row steps
+---------
+
+The engine works in row steps numbered by one row counter ``n``, which keeps
+counting through flush rows and across frames. At row step ``n`` each channel
+with kernel size ``k`` and half-size ``h = (k-1)/2`` computes output row
+``y = n - h`` from the newest ``k`` rows, ``n-k+1`` to ``n``.
+
+The input numbers each row as it starts: a row whose first beat is accepted
+during row step ``n`` is row ``n+1``. Within a frame, row ``n+1`` is accepted
+only after row step ``n`` has started, so the line buffer never runs more than
+one row ahead of the computation. For each row the engine records whether it
+is a real row of a frame and its index ``r`` within that frame. Row step ``n+1``
+starts when row step ``n`` has issued every channel due in it and either row
+``n+1`` has started or the last frame received is complete.
+
+A channel is due at row step ``n`` when its output row ``y`` is a real row.
+This gives the skip rule of the plan: kernel ``k`` runs at frame row step
+``r`` only for ``h <= r <= H-1+h``, so every output row is computed exactly
+once and fill and flush steps cost only the work that is due in them. Row
+``i`` of the window is used when it is a real row of the same frame as ``y``,
+that is when ``r(i) - r(y) = i - y``; otherwise the window former masks it to
+zero. Frames follow one another without a gap: the first row of a frame may
+arrive during the flush steps of the one before.
+
+Line buffer
+-----------
+
+Line-buffer macro ``m`` holds row slot ``m``. Row ``n`` is stored in slot
+``n mod 8``, at address ``8c + w`` for channel ``c`` and pixel word ``w``
+(pixels ``8w`` to ``8w+7``, pixel ``8w+i`` in bits ``8i+7`` to ``8i``). A
+full slot is exactly one frame row of 32 channels.
+
+.. list-table:: Line-buffer memory map
+   :header-rows: 1
+
+   * - Macro
+     - Contents
+     - Address
+     - Bits
+   * - ``m`` (0 to 7)
+     - Row slot ``m``: rows ``n`` with ``n mod 8 = m``
+     - ``8c + w``, channel ``c`` 0 to 31, word ``w`` 0 to 7
+     - Pixel ``8w+i`` in ``8i+7:8i``
+
+Each input channel row (four beats, eight words) is first assembled in one of
+two staging rows of 512 bits. A row of a channel with ``k`` up to 7 is
+written from its staging row to slot ``(n+1) mod 8`` at once, word by word as
+the write port is free, because it replaces row ``n-7``, which those kernels
+do not use at row step ``n``. A row of a 9x9 channel stays in its staging row
+until that channel's row step is done, because its slot still holds row
+``n-8``, which the same row step reads. Reads have priority over writes on
+each macro. A staging row is freed when all its words are written and no
+issued lane group still reads it. The single port takes one word a cycle, so
+the input takes at most one beat every two cycles while it writes; the 128
+beats of a 32-channel row take 256 cycles of a row step of 1,216.
+
+The newest row of a channel is read from its staging row while it is there,
+and from its slot afterwards, so a lane group can issue as soon as the input
+words that it needs have been staged.
+
+Window former
+-------------
+
+The window register holds nine rows, ``n-8`` (row 0) to ``n`` (row 8), and
+``LANES+8`` columns, from pixel ``x0-4`` to ``x0+LANES+3`` of lane group
+``g`` with ``x0 = LANES * g``. Columns outside 0 to 63 and masked rows are
+zero. Each window row is built from three consecutive words, so each lane
+group needs at most one new word from each row, read in the cycle that the
+group issues; the first group of a channel also needs a prefill word, which is
+read in the free read slot of the previous channel's last group where one
+exists. A macro output is captured in the cycle after its read, since the
+macro does not hold its output when it is not enabled. The row rotation maps
+macro ``(n-8+i) mod 8`` to window row ``i``; row 8 comes from the staging row
+or from macro ``n mod 8``.
+
+Passes and tap selection
+------------------------
+
+A kernel of size ``k`` takes ``P(k) = ceil(k*k/9)`` passes: 1, 3, 6 and 9.
+Taps are taken in row-major order, nine a pass. In pass ``p``, multiplier
+slot ``s`` (0 to 8) takes tap ``t = 9p + s``, at kernel row ``i = t / k`` and
+column ``j = t mod k``; a slot with ``t >= k*k`` gets a zero tap. Lane ``l``
+of slot ``s`` multiplies window row ``9 - k + i`` at column ``l + j - h + 4``
+by the tap. All lanes work on the same channel, lane group and pass, so each
+pass broadcasts nine taps to all lanes and each kernel row to 72 multipliers
+at 8 lanes. The passes of one lane group issue in consecutive cycles.
+
+Coefficient store
+-----------------
+
+The coefficient store is macro 0 for bits 63 to 0 and macro 1 for bits 127
+to 64, with one address for both. Channel ``c`` starts at its base address,
+the sum of the word counts of channels ``0`` to ``c-1``.
+
+.. list-table:: Coefficient store memory map
+   :header-rows: 1
+
+   * - Word of the channel
+     - Bits 127:72
+     - Bits 71:0
+   * - 0
+     - ``scale`` (87:72), ``shift`` (93:88), ``offset`` (101:94), reserved
+     - Taps 0 to 8
+   * - ``1+q``
+     - Taps ``9+16q`` to ``24+16q``, tap ``t`` at byte ``(t-9) mod 16``
+     - (same word)
+
+Pass ``p`` reads word ``0`` for ``p = 0`` and word ``1 + (9p-1)/16``
+otherwise, the word holding its last tap. Its first taps lie in that word or
+in the word read by the pass before, which ``coef_store`` holds, so each pass
+needs exactly one read. Word 0 is read again by pass 0 of every lane group,
+and its requantization fields travel with the group to the requantizer.
+
+Lanes, results and requantization
+---------------------------------
+
+Each lane has nine signed 8x8 multipliers, an adder tree of nine 16-bit
+products to 20 bits, and a 24-bit accumulator that loads on the first pass
+and adds on the others. After the last pass the lane-group result (``LANES``
+sums) enters the result FIFO of ``FIFO_DEPTH`` entries. The two requantizers
+each take half of a lane group a cycle, so together they take one lane group a
+cycle, the peak rate of the lanes, and 3x3 bursts never wait for them. Each
+computes the 24x16 product over two stages, then rounds, shifts, adds the
+offset and saturates, as the Interface chapter defines. ``stream_out`` packs
+sixteen pixels of one channel into a beat.
+
+Group scheduler
+---------------
+
+Channels with ``k`` up to 7 are ready once their row is written to the line
+buffer or staged, and 9x9 channels once their row is staged, with lane group
+``g`` issued only when the words that its window needs are present. The
+scheduler issues a ready 9x9 channel first, so that the staging rows drain and
+the input keeps moving, and otherwise the ready channel whose row arrived
+first. A channel whose newest row is masked is ready without input.
+
+The scheduler counts lane groups from issue until they leave the result FIFO,
+and issues no new lane group while that count equals ``FIFO_DEPTH``, so no
+result is lost while ``out_tready`` is low. ``FIFO_DEPTH`` covers the lane
+pipeline, so the lanes run at full rate while the output is ready.
+
+Pipeline
+--------
+
+.. list-table:: Pipeline of one lane group, counted from the input handshake
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Register
+     - Contents
+   * - 0
+     - input register
+     - The beat, in ``stream_in``
+   * - 1
+     - staging row, issue register
+     - Word written to staging; lane group issued, macro addresses
+   * - 2
+     - macro
+     - Macros take the address
+   * - 3
+     - window register
+     - Nine rows by ``LANES+8`` columns
+   * - 4
+     - row select register
+     - Nine window rows, one for each multiplier slot; coefficient word aligned
+   * - 5
+     - operand registers
+     - Each lane's nine pixels, tap registers
+   * - 6
+     - product registers
+     - Nine 16-bit products per lane
+   * - 7
+     - adder tree register
+     - One 20-bit sum per lane
+   * - 8
+     - accumulator
+     - 24-bit sum after the pass
+   * - 9
+     - result FIFO
+     - Lane-group result
+   * - 10 to 12
+     - requantizer
+     - Product, then round, shift and saturate
+   * - 13
+     - packer
+     - Sixteen pixels of one channel
+   * - 14
+     - output register
+     - The output beat
+
+The last beat of a row completes three lane groups at 8 lanes, because each
+needs the pixels to its right. For a 3x3 kernel they reach the accumulator at
+edges 8, 9 and 10, so the last output beat is in the output register at edge
+16 and leaves at the next edge: 17 cycles against the limit of 20. A larger
+kernel adds ``P(k)-1`` cycles for each of those lane groups, which the
+latency figure deducts.
+
+Throughput
+----------
+
+With eight channels at each size, a row step costs
+``8 x (1+3+6+9) x GROUPS`` cycles, 1,216 at 8 lanes, which is 19 cycles per
+output pixel of all 32 channels against 21 allowed. At 6 lanes it is 1,672
+cycles, 26.1 per pixel, or 1.031 of the ideal 152/6, and 7, 9 and 10 lanes
+give 1.105, 1.125 and 1.109. The overheads are the window prefill when a
+channel starts, the barrier at each row step, and the fill of a frame before
+its first due row step. Over back-to-back frames of 16 rows they are estimated
+at about 5%.
+
+Clocks and reset
+----------------
+
+``clk`` and ``scan_clk`` enter at the southwest corner and meet in
+``clock_mux``, which selects ``scan_clk`` when ``test_mode`` is high. The two
+clocks are never active together. Mode ``func`` has ``test_mode`` and
+``scan_en`` at 0; mode ``shift`` has both at 1 and times ``scan_clk`` alone.
+
+``rst_n`` is asserted asynchronously and released synchronously by
+``reset_sync``, two ``DFFASRHQNx1`` flops with a scan multiplexer on each D
+input, because ASAP7 has no scan flop with an asynchronous reset. Its output
+gates ``in_tready``, ``out_tvalid`` and ``cfg_error`` directly, so no port
+takes a transfer once ``rst_n`` is low, and it resets all control state
+synchronously. Every clock gate in front of registers with a reset is enabled
+during reset. Data registers have no reset. In test mode the synchronizer is
+held out of reset. The reset must last at least four ``clk`` cycles: two for
+the synchronizer, one for the synchronous clear of every control register,
+and one of margin.
+
+Every other flop is a scan flop (``SDFHx*``, which has only an inverted
+output, so the chains invert). Sixteen chains are stitched by placement order
+after global placement. Clock gates are ``clock_gate`` instances around
+``ICGx*`` cells, each in front of a whole register group, with their test
+enable on ``scan_en``.

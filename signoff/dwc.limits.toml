@@ -1,0 +1,62 @@
+# DWC engine, one flat level, ASAP7 at 1,066 MHz
+kind = "block"
+kit = "asap7"
+
+# about 50,000 cells planned; the ceiling allows for synthesis settings
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+# 3 mW in each SRAM for static IR drop
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+# core clock, 1,066 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.938
+uncertainty_ns = [0.008, 0.028]
+
+# test clock, scan shift only
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# input stream, DMA buffer across the tile
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# output stream, adjacent pointwise engine
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# throughput, quarter mix: at most 10% over 152 / lanes cycles per output pixel
+[[goal]]
+figure = "throughput_ratio"
+value = "bench_pixel_cycles * bench_lanes / 152"
+max = 1.10
+
+[[goal]]
+figure = "bench_lanes"
+min = 6
+max = 10
+
+# input beat to output beat, 3x3 window, less one cycle per further pass
+[[goal]]
+figure = "bench_latency_cycles"
+max = 20

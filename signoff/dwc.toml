@@ -1,0 +1,36 @@
+include = "signoff/dwc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/dwc/synth.v"
+odb = "build/dwc/final.odb"
+gds = "build/dwc/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# functional mode, core clock only
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# scan shift, test clock only
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement order after global placement, so the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an outside pin, asserted asynchronously and released through reset_sync"
+
+[power]
+workload = "test=workload"
