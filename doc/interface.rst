@@ -217,11 +217,19 @@ The packet is accepted as a whole when its last beat arrives with
 * ``C`` is 0 or greater than 32, or ``H`` is 0 (seen on beat 0),
 * ``in_tlast`` is high on a beat before beat ``W`` (too short),
 * ``in_tlast`` is low on beat ``W`` (too long), or
-* a beat with ``in_tuser`` low arrives before beat ``W``.
+* a beat with ``in_tuser`` low arrives as beat 1 to ``W`` of the packet.
+
+``cfg_error`` rises within four cycles of the beat that makes a packet
+malformed. After that beat the engine discards beats up to and including the
+next beat with ``in_tlast`` high, and the next beat with ``in_tuser`` high
+then starts a configuration packet. ``cfg_error`` stays high, and data beats
+are discarded, until a valid packet has been accepted; it falls within four
+cycles of that packet's last beat.
 
 A configuration packet is accepted only when the engine is idle (see
-Ordering). Its first beat waits at the port, with ``in_tready`` low, until
-every frame in progress has been completed, computed and sent.
+Ordering). Its first beat waits in the input register, with ``in_tready``
+low, until every frame in progress has been completed, computed and sent, so
+no later beat of the packet is taken before then.
 
 Frames
 ~~~~~~
@@ -275,8 +283,10 @@ is outside ``0..H-1`` or ``0..63``), taps ``w[i][j]`` and requantization fields
    acc = sum over i, j in 0..k-1 of p[y-h+i][x-h+j] * w[i][j]      (exact, fits 24 bits signed)
    prod = acc * scale                                               (40 bits signed)
    r = prod                                 if shift = 0
-   r = (prod + 2^(shift-1)) >> shift        otherwise, arithmetic shift, 41 bits
+   r = (prod + 2^(shift-1)) >> shift        otherwise, arithmetic shift
    out = clamp(r + offset, -128, 127)
+
+The rounding and shift are exact, so ``r`` is 0 for every shift above 40.
 
 The convolution is a correlation, as is usual for convolution layers: tap
 ``w[0][0]`` meets the pixel at the top left of the window.
@@ -312,9 +322,9 @@ Where requests meet on one resource, the outcome is as follows.
    * - Coefficient load and pass reads
      - Cannot meet: a configuration packet is accepted only when the engine is idle
    * - Configuration packet and data in flight
-     - The packet waits at the port until every frame in progress has been sent
+     - The header waits in the input register until every frame in progress has been sent
    * - Configuration packet inside a frame (fewer than ``H`` rows received)
-     - The packet waits at the port; the frame never completes, so the engine stalls until reset. The sender must complete every frame first
+     - The header waits in the input register; the frame never completes, so the engine stalls until reset. The sender must complete every frame first
    * - Reset and a transfer in the same cycle
      - The transfer does not take place: ``in_tready`` and ``out_tvalid`` fall as ``rst_n`` falls
 
