@@ -1,7 +1,7 @@
 package dwc_pkg;
 
   // lane geometry
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int WIDTH = 64;
   localparam int GROUPS = (WIDTH + LANES - 1) / LANES;
   localparam int COLUMNS = LANES + 8;
