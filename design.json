@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sram_256x64.sv",
     "rtl/stream_in.sv",
     "rtl/config_unit.sv",

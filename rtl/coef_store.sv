@@ -26,11 +26,12 @@ module coef_store
   localparam logic [1:0] FROM_CURRENT = 2'd1;
   localparam logic [1:0] FROM_HELD = 2'd2;
 
+  // source and byte of one slot's tap, indexed by kernel code and pass
   // tap t of pass p lies in word 0 for t < 9 and in word 1 + (t-9)/16 at
   // byte (t-9) mod 16 otherwise; pass p reads the word pass_word(p), and a
   // tap in the word before it always lies in that word's upper half
-  function automatic logic [3:0][15:0][SLOTS-1:0][1:0] source_table();
-    logic [3:0][15:0][SLOTS-1:0][1:0] table_bits;
+  function automatic logic [64 * 2-1:0] source_table(int slot);
+    logic [64 * 2-1:0] table_bits;
     int size;
     int tap;
     int word;
@@ -38,36 +39,34 @@ module coef_store
     for (int code = 0; code < 4; code++) begin
       size = 3 + 2 * code;
       for (int pass = 0; pass < 9; pass++) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          tap = 9 * pass + slot;
-          word = tap < 9 ? 0 : 1 + (tap - 9) / 16;
-          if (tap < size * size) begin
-            table_bits[code][pass][slot] = word == int'(pass_word(pass)) ? FROM_CURRENT : FROM_HELD;
-          end
+        tap = 9 * pass + slot;
+        word = tap < 9 ? 0 : 1 + (tap - 9) / 16;
+        if (tap >= size * size) begin
+          table_bits[(16 * code + pass) * 2 +: 2] = FROM_NONE;
+        end else if (word == int'(pass_word(pass))) begin
+          table_bits[(16 * code + pass) * 2 +: 2] = FROM_CURRENT;
+        end else begin
+          table_bits[(16 * code + pass) * 2 +: 2] = FROM_HELD;
         end
       end
     end
     return table_bits;
   endfunction
 
-  function automatic logic [3:0][15:0][SLOTS-1:0][3:0] byte_table();
-    logic [3:0][15:0][SLOTS-1:0][3:0] table_bits;
+  function automatic logic [64 * 4-1:0] byte_table(int slot);
+    logic [64 * 4-1:0] table_bits;
     int tap;
     table_bits = '0;
     for (int code = 0; code < 4; code++) begin
       for (int pass = 0; pass < 9; pass++) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          tap = 9 * pass + slot;
-          table_bits[code][pass][slot] = 4'(tap < 9 ? tap : (tap - 9) % 16);
-        end
+        tap = 9 * pass + slot;
+        table_bits[(16 * code + pass) * 4 +: 4] = 4'(tap < 9 ? tap : (tap - 9) % 16);
       end
     end
     return table_bits;
   endfunction
 
-  localparam logic [3:0][15:0][SLOTS-1:0][1:0] SOURCE_TABLE = source_table();
-  localparam logic [3:0][15:0][SLOTS-1:0][3:0] BYTE_TABLE = byte_table();
-
+  logic [5:0] table_index;
   logic macro_enable;
   logic [7:0] macro_address;
   logic [127:0] read_data;
@@ -126,18 +125,32 @@ module coef_store
   end
 
   // tap alignment
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      logic [1:0] source;
-      logic [3:0] index;
-      source = SOURCE_TABLE[window_tag.kernel][window_tag.pass][slot];
-      index = BYTE_TABLE[window_tag.kernel][window_tag.pass][slot];
+  assign table_index = {window_tag.kernel, window_tag.pass};
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : align
+    localparam logic [64 * 2-1:0] SOURCE_TABLE = source_table(slot);
+    localparam logic [64 * 4-1:0] BYTE_TABLE = byte_table(slot);
+
+    logic [63:0][1:0] source_entries;
+    logic [63:0][3:0] byte_entries;
+    logic [1:0] source;
+    logic [3:0] index;
+    logic [7:0] tap;
+
+    assign source_entries = SOURCE_TABLE;
+    assign byte_entries = BYTE_TABLE;
+    assign source = source_entries[table_index];
+    assign index = byte_entries[table_index];
+
+    always_comb begin
       case (source)
-        FROM_CURRENT: aligned_next[slot] = current_word[index];
-        FROM_HELD: aligned_next[slot] = held_half[index[2:0]];
-        default: aligned_next[slot] = 8'd0;
+        FROM_CURRENT: tap = current_word[index];
+        FROM_HELD: tap = held_half[index[2:0]];
+        default: tap = 8'd0;
       endcase
     end
+
+    assign aligned_next[slot] = tap;
   end
 
   clock_gate align_gate (

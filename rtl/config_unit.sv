@@ -68,7 +68,6 @@ module config_unit
   logic [1:0][6:0]          sum_sixteen;
   logic [7:0]               base;
 
-
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       words[c] = c < limit ? 3'(kernel_words(kernels[c])) : 3'd0;

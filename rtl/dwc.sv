@@ -51,6 +51,33 @@ module dwc
   // chains are stitched after placement
   assign scan_out = '0;
 
+  // reset distribution
+  // One register stage per region, each its own module so that synthesis
+  // keeps them apart, takes the synchronous clear off the synchronizer's
+  // single net, which otherwise spans the die in one cycle. The reset's
+  // minimum length of four cycles allows for it.
+  logic front_reset_n;
+  logic lane_reset_n;
+  logic back_reset_n;
+
+  reset_stage front_reset (
+    .clk         (core_clk),
+    .rst_sync_n  (rst_sync_n),
+    .rst_local_n (front_reset_n)
+  );
+
+  reset_stage lane_reset (
+    .clk         (core_clk),
+    .rst_sync_n  (rst_sync_n),
+    .rst_local_n (lane_reset_n)
+  );
+
+  reset_stage back_reset (
+    .clk         (core_clk),
+    .rst_sync_n  (rst_sync_n),
+    .rst_local_n (back_reset_n)
+  );
+
   // front end
   logic                            ready_raw;
   logic                            error_raw;
@@ -115,7 +142,7 @@ module dwc
   stream_in input_stream (
     .clk               (core_clk),
     .scan_en           (scan_en),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (front_reset_n),
     .in_tdata          (in_tdata),
     .in_tvalid         (in_tvalid),
     .in_tready         (ready_raw),
@@ -144,7 +171,7 @@ module dwc
   config_unit configuration (
     .clk               (core_clk),
     .scan_en           (scan_en),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (front_reset_n),
     .config_beat       (config_beat),
     .beat_data         (beat_data),
     .beat_last         (beat_last),
@@ -165,7 +192,7 @@ module dwc
   line_buffer buffer (
     .clk               (core_clk),
     .scan_en           (scan_en),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (front_reset_n),
     .data_beat         (data_beat),
     .beat_data         (beat_data),
     .beat_index        (beat_index),
@@ -191,7 +218,7 @@ module dwc
   window_former former (
     .clk               (core_clk),
     .scan_en           (scan_en),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (front_reset_n),
     .issue_valid       (issue_valid),
     .issue_tag         (issue_tag),
     .capture_on        (capture_on),
@@ -212,7 +239,7 @@ module dwc
 
   group_scheduler scheduler (
     .clk               (core_clk),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (front_reset_n),
     .configured        (configured),
     .channels          (channels),
     .kernels           (kernels),
@@ -277,7 +304,7 @@ module dwc
   tap_select taps (
     .clk           (core_clk),
     .scan_en       (scan_en),
-    .rst_sync_n    (rst_sync_n),
+    .rst_sync_n    (lane_reset_n),
     .window_valid  (window_valid),
     .window_tag    (window_tag),
     .window        (window),
@@ -289,7 +316,7 @@ module dwc
   coef_store coefficients (
     .clk               (core_clk),
     .scan_en           (scan_en),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (lane_reset_n),
     .coef_load_valid   (coef_load_valid),
     .coef_load_address (coef_load_address),
     .coef_load_data    (coef_load_data),
@@ -307,7 +334,7 @@ module dwc
     lane unit (
       .clk           (core_clk),
       .scan_en       (scan_en),
-      .rst_sync_n    (rst_sync_n),
+      .rst_sync_n    (lane_reset_n),
       .operand_valid (operand_valid),
       .first_pass    (operand_tag.first_pass),
       .operands      (operands[l]),
@@ -319,7 +346,7 @@ module dwc
   result_fifo results (
     .clk               (core_clk),
     .scan_en           (scan_en),
-    .rst_sync_n        (rst_sync_n),
+    .rst_sync_n        (back_reset_n),
     .operand_valid     (operand_valid),
     .operand_tag       (operand_tag),
     .scale             (scale),
@@ -344,7 +371,7 @@ module dwc
     requantizer #(.PIXELS(HALF)) unit (
       .clk          (core_clk),
       .scan_en      (scan_en),
-      .rst_sync_n   (rst_sync_n),
+      .rst_sync_n   (back_reset_n),
       .in_valid     (head_release),
       .sums         (head_sums[q*HALF +: HALF]),
       .scale_one    (head_scale_one[q]),
@@ -359,7 +386,7 @@ module dwc
   stream_out output_stream (
     .clk              (core_clk),
     .scan_en          (scan_en),
-    .rst_sync_n       (rst_sync_n),
+    .rst_sync_n       (back_reset_n),
     .head_valid       (head_valid),
     .head_channel     (head_channel),
     .head_group       (head_group),
@@ -374,8 +401,19 @@ module dwc
     .back_idle        (back_idle)
   );
 
+  // The false path from the synchronizer to out_tvalid and cfg_error in the
+  // constraints rests on this: in the cycle that the synchronizer releases,
+  // both raw registers are still clear.
+  always_ff @(posedge core_clk) begin
+    if (rst_sync_n && !back_reset_n) begin
+      assert (!valid_raw && !error_raw);
+    end
+  end
+
   // ports closed while in reset
-  assign in_tready = ready_raw & rst_sync_n;
+  // in_tready also waits for the front end's own clear, so that no beat is
+  // taken in the cycle before stream_in leaves reset
+  assign in_tready = ready_raw & rst_sync_n & front_reset_n;
   assign out_tvalid = valid_raw & rst_sync_n;
   assign cfg_error = error_raw & rst_sync_n;
 

@@ -50,11 +50,9 @@ module group_scheduler
 
   localparam int RECORD = 10;
 
-  // last word that a lane group's window touches, 8 past the row end
+  // last word that a lane group's window touches, 8 or more past the row end
   function automatic int unsigned word_top(int unsigned group);
-    int unsigned top;
-    top = (LANES * group + LANES + 3) / 8;
-    return top > 8 ? 8 : top;
+    return (LANES * group + LANES + 3) / 8;
   endfunction
 
   function automatic logic group_reads(int unsigned group);
@@ -243,7 +241,8 @@ module group_scheduler
     commit_staging = commit_match[1];
     commit_rows = commit_on & ~{commit_staged, {(ROWS-1){1'b0}}};
     for (int m = 0; m < SLOT_MACROS; m++) begin
-      commit_reads[m] = commit_rows[{1'b0, 3'(m) - step_count[2:0]}] || (3'(m) == step_count[2:0] && commit_rows[ROWS-1]);
+      commit_reads[m] = commit_rows[{1'b0, 3'(m) - step_count[2:0]}]
+                      || (3'(m) == step_count[2:0] && commit_rows[ROWS-1]);
     end
   end
 
@@ -270,7 +269,8 @@ module group_scheduler
     following_reads = READS_TABLE[following];
     following_word = WORD_TABLE[3*following +: 3];
     word_ready = !current_staged || !following_reads
-               || {1'b0, following_word[2:1]} < staging_beats[current_staging] + {2'b00, staging_incoming[current_staging]};
+               || {1'b0, following_word[2:1]}
+                  < staging_beats[current_staging] + {2'b00, staging_incoming[current_staging]};
     credit_free = credits != 5'(FIFO_DEPTH);
     issue_group = more_groups && word_ready && credit_free;
     start_next = !current_active && next_valid && next_prefilled && next_base_valid && credit_free;
@@ -506,14 +506,15 @@ module group_scheduler
       rotation <= step_count[2:0];
 
       for (int s = 0; s < 2; s++) begin
-        issue_reference[s] <= ((issue_group || start_next) && (start_next ? next_staged && next_staging == s[0] : current_staged && current_staging == s[0]))
+        issue_reference[s] <= (start_next && next_staged && next_staging == s[0])
+                            || (issue_group && current_staged && current_staging == s[0])
                             || (do_prefill && next_staged && next_staging == s[0]);
       end
       shadow_reference <= issue_reference;
     end
   end
 
-  // staging rows that must not be written yet or freed yet
+  // staging rows still read, which must not be freed
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       staging_keep[s] = (next_valid && next_staged && next_staging == s[0])
@@ -524,6 +525,7 @@ module group_scheduler
     end
   end
 
+  // 9x9 rows held until their channel's row step is done, and the idle state
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       staging_hold <= '0;

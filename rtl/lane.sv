@@ -85,7 +85,7 @@ module lane
   // -SLOTS * 2^15 restores them, so no row carries a sign extension
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      terms[s] = {8'b0, ~products[s][15], products[s][14:0]};
+      terms[s] = {8'b0, products[s] ^ 16'h8000};
     end
     terms[9] = 24'(-SLOTS * 32768);
     terms[10] = product_first ? 24'b0 : partial[0];

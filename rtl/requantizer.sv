@@ -38,9 +38,9 @@ module requantizer #(
       multiple = ({25{one[k]}} & extended) | ({25{two[k]}} & {extended[23:0], 1'b0});
       multiple = multiple ^ {25{negate[k]}};
       multiple[24] = ~multiple[24];
-      terms[k][2 * k +: 25] = multiple;
+      terms[k] = VALUE_BITS'(multiple) << (2 * k);
       if (k > 0) begin
-        terms[k][2 * k - 2] = negate[k - 1];
+        terms[k] = terms[k] | (VALUE_BITS'(negate[k - 1]) << (2 * k - 2));
       end
     end
     terms[DIGITS] = SIGN_CORRECTION;

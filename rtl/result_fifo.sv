@@ -56,15 +56,17 @@ module result_fifo
   // radix-4 booth digits of the scale (one, two, negate), which the
   // requantizers take straight from the head register
   function automatic logic [2:0][7:0] booth_digits(logic [15:0] value);
-    logic [2:0][7:0] digits;
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] negate;
     logic low;
     for (int k = 0; k < 8; k++) begin
       low = (k == 0) ? 1'b0 : value[2 * k - 1];
-      digits[0][k] = value[2 * k] ^ low;
-      digits[1][k] = (value[2 * k + 1] & ~value[2 * k] & ~low) | (~value[2 * k + 1] & value[2 * k] & low);
-      digits[2][k] = value[2 * k + 1];
+      one[k] = value[2 * k] ^ low;
+      two[k] = (value[2 * k + 1] & ~value[2 * k] & ~low) | (~value[2 * k + 1] & value[2 * k] & low);
+      negate[k] = value[2 * k + 1];
     end
-    return digits;
+    return {negate, two, one};
   endfunction
 
   logic [3:0] last_valid;

@@ -50,34 +50,36 @@ module stream_out
     return groups;
   endfunction
 
-  // beat position of each pixel of a group; pixels past the row end have
-  // none
-  function automatic logic [15:0][15:0][LANES-1:0] position_table(logic upper);
-    logic [15:0][15:0][LANES-1:0] positions;
+  // lanes that land on one beat position, for each group; the first table
+  // holds the beat that the group starts, the second the beat it spills
+  // into, and pixels past the row end land nowhere
+  function automatic logic [16 * LANES-1:0] position_table(int position, logic upper);
+    logic [16 * LANES-1:0] lanes;
     int pixel;
-    positions = '0;
+    lanes = '0;
     for (int group = 0; group < GROUPS; group++) begin
       for (int lane_index = 0; lane_index < LANES; lane_index++) begin
         pixel = LANES * group + lane_index;
-        if (pixel < WIDTH && (pixel / 16 > (LANES * group) / 16) == upper) begin
-          positions[group][pixel % 16][lane_index] = 1'b1;
+        if (pixel < WIDTH && pixel % 16 == position && (pixel / 16 > (LANES * group) / 16) == upper) begin
+          lanes[LANES * group + lane_index] = 1'b1;
         end
       end
     end
-    return positions;
+    return lanes;
   endfunction
 
   localparam logic [15:0] COMPLETING = completing_groups();
-  localparam logic [15:0][15:0][LANES-1:0] FIRST_BEAT = position_table(1'b0);
-  localparam logic [15:0][15:0][LANES-1:0] NEXT_BEAT = position_table(1'b1);
 
   logic [1:0] credits;
   logic handshake;
   logic [REQUANTIZER_STAGES:0] tag_valid;
   group_tag_t [REQUANTIZER_STAGES:0] tags;
   group_tag_t packed_tag;
+  logic [3:0] packed_group;
+  beat_t queue_head;
   logic [15:0][7:0] partial;
   logic [15:0][7:0] partial_next;
+  logic [15:0][7:0] beat_data;
   beat_t beat_next;
   logic beat_write;
   logic partial_clk;
@@ -141,24 +143,45 @@ module stream_out
   // packer
   // pixels of the beat that the group starts complete it from the partial
   // beat; pixels that spill into the next beat start the partial beat
-  always_comb begin
-    beat_next.data = partial;
-    partial_next = partial;
-    for (int position = 0; position < 16; position++) begin
+  assign packed_group = packed_tag.group;
+
+  for (genvar position = 0; position < 16; position++) begin : beat_position
+    localparam logic [16 * LANES-1:0] FIRST_TABLE = position_table(position, 1'b0);
+    localparam logic [16 * LANES-1:0] NEXT_TABLE = position_table(position, 1'b1);
+
+    logic [15:0][LANES-1:0] first_entries;
+    logic [15:0][LANES-1:0] next_entries;
+    logic [LANES-1:0] first_lanes;
+    logic [LANES-1:0] next_lanes;
+    logic [7:0] beat_pixel;
+    logic [7:0] partial_pixel;
+
+    assign first_entries = FIRST_TABLE;
+    assign next_entries = NEXT_TABLE;
+    assign first_lanes = first_entries[packed_group];
+    assign next_lanes = next_entries[packed_group];
+
+    always_comb begin
+      beat_pixel = partial[position];
+      partial_pixel = partial[position];
       for (int lane_index = 0; lane_index < LANES; lane_index++) begin
-        if (FIRST_BEAT[packed_tag.group][position][lane_index]) begin
-          beat_next.data[position] = pixels[lane_index];
-          partial_next[position] = pixels[lane_index];
+        if (first_lanes[lane_index]) begin
+          beat_pixel = pixels[lane_index];
+          partial_pixel = pixels[lane_index];
         end
-        if (NEXT_BEAT[packed_tag.group][position][lane_index]) begin
-          partial_next[position] = pixels[lane_index];
+        if (next_lanes[lane_index]) begin
+          partial_pixel = pixels[lane_index];
         end
       end
     end
-    beat_next.user = {packed_tag.frame_start, 2'((LANES * int'(packed_tag.group)) / 16), packed_tag.channel};
+
+    assign beat_data[position] = beat_pixel;
+    assign partial_next[position] = partial_pixel;
   end
 
-  assign beat_write = tag_valid[REQUANTIZER_STAGES] && COMPLETING[packed_tag.group];
+  assign beat_next = {packed_tag.frame_start, 2'((LANES * int'(packed_group)) / 16), packed_tag.channel, beat_data};
+
+  assign beat_write = tag_valid[REQUANTIZER_STAGES] && COMPLETING[packed_group];
 
   clock_gate partial_gate (
     .clk         (clk),
@@ -224,10 +247,12 @@ module stream_out
     .gated_clk   (output_clk)
   );
 
+  assign queue_head = queue[queue_read_pointer];
+
   always_ff @(posedge output_clk) begin
-    out_tdata <= queue[queue_read_pointer].data;
-    out_tuser <= queue[queue_read_pointer].user;
-    out_tlast <= queue[queue_read_pointer].user[6:5] == 2'd3;
+    out_tdata <= queue_head.data;
+    out_tuser <= queue_head.user;
+    out_tlast <= queue_head.user[6:5] == 2'd3;
   end
 
 endmodule

@@ -15,13 +15,50 @@ module tap_select
   // column offsets run from -4 to 4
   localparam int OFFSETS = 9;
 
+  // tap table of one slot, indexed by kernel code and pass
+  // slot s of pass p takes tap t = 9p + s at kernel row t / k and column
+  // t mod k, so window row 9 - k + t / k and column offset t mod k - h;
+  // a slot past the last tap selects nothing, since its tap is zero
+  function automatic logic [64 * ROWS-1:0] row_table(int slot);
+    logic [64 * ROWS-1:0] table_bits;
+    int size;
+    int tap;
+    table_bits = '0;
+    for (int code = 0; code < 4; code++) begin
+      size = 3 + 2 * code;
+      for (int pass = 0; pass < 9; pass++) begin
+        tap = 9 * pass + slot;
+        if (tap < size * size) begin
+          table_bits[(16 * code + pass) * ROWS + 9 - size + tap / size] = 1'b1;
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [64 * OFFSETS-1:0] column_table(int slot);
+    logic [64 * OFFSETS-1:0] table_bits;
+    int size;
+    int tap;
+    table_bits = '0;
+    for (int code = 0; code < 4; code++) begin
+      size = 3 + 2 * code;
+      for (int pass = 0; pass < 9; pass++) begin
+        tap = 9 * pass + slot;
+        if (tap < size * size) begin
+          table_bits[(16 * code + pass) * OFFSETS + tap % size - (size - 1) / 2 + 4] = 1'b1;
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
   logic select_valid;
   issue_tag_t select_tag;
-  logic [SLOTS-1:0][ROWS-1:0] row_choice;
+  logic [5:0] table_index;
   logic [SLOTS-1:0][OFFSETS-1:0] column_choice;
   logic [SLOTS-1:0][OFFSETS-1:0] column_select;
   logic [SLOTS-1:0][COLUMNS-1:0][7:0] row_select;
-  logic [SLOTS-1:0][COLUMNS-1:0][7:0] row_next;
   logic select_clk;
   logic operand_tag_clk;
 
@@ -36,68 +73,31 @@ module tap_select
     end
   end
 
-  // tap table
-  // slot s of pass p takes tap t = 9p + s at kernel row t / k and column
-  // t mod k, so window row 9 - k + t / k and column offset t mod k - h;
-  // a slot past the last tap selects nothing, since its tap is zero
-  function automatic logic [3:0][15:0][SLOTS-1:0][ROWS-1:0] row_table();
-    logic [3:0][15:0][SLOTS-1:0][ROWS-1:0] table_bits;
-    int size;
-    int tap;
-    table_bits = '0;
-    for (int code = 0; code < 4; code++) begin
-      size = 3 + 2 * code;
-      for (int pass = 0; pass < 9; pass++) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          tap = 9 * pass + slot;
-          if (tap < size * size) begin
-            table_bits[code][pass][slot][9 - size + tap / size] = 1'b1;
-          end
-        end
-      end
-    end
-    return table_bits;
-  endfunction
-
-  function automatic logic [3:0][15:0][SLOTS-1:0][OFFSETS-1:0] column_table();
-    logic [3:0][15:0][SLOTS-1:0][OFFSETS-1:0] table_bits;
-    int size;
-    int tap;
-    table_bits = '0;
-    for (int code = 0; code < 4; code++) begin
-      size = 3 + 2 * code;
-      for (int pass = 0; pass < 9; pass++) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          tap = 9 * pass + slot;
-          if (tap < size * size) begin
-            table_bits[code][pass][slot][tap % size - (size - 1) / 2 + 4] = 1'b1;
-          end
-        end
-      end
-    end
-    return table_bits;
-  endfunction
-
-  localparam logic [3:0][15:0][SLOTS-1:0][ROWS-1:0] ROW_TABLE = row_table();
-  localparam logic [3:0][15:0][SLOTS-1:0][OFFSETS-1:0] COLUMN_TABLE = column_table();
-
-  always_comb begin
-    row_choice = ROW_TABLE[window_tag.kernel][window_tag.pass];
-    column_choice = COLUMN_TABLE[window_tag.kernel][window_tag.pass];
-  end
-
-  // row select register
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      row_next[slot] = '0;
-      for (int row = 0; row < ROWS; row++) begin
-        row_next[slot] = row_next[slot] | ({(COLUMNS * 8){row_choice[slot][row]}} & window[row]);
-      end
-    end
-  end
+  // row select register, one group for each slot
+  assign table_index = {window_tag.kernel, window_tag.pass};
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : select_row
+    localparam logic [64 * ROWS-1:0] ROW_TABLE = row_table(slot);
+    localparam logic [64 * OFFSETS-1:0] COLUMN_TABLE = column_table(slot);
+
+    logic [63:0][ROWS-1:0] row_entries;
+    logic [63:0][OFFSETS-1:0] column_entries;
+    logic [ROWS-1:0] row_choice;
+    logic [COLUMNS-1:0][7:0] row_next;
+    logic [COLUMNS-1:0][7:0] selected;
     logic row_clk;
+
+    assign row_entries = ROW_TABLE;
+    assign column_entries = COLUMN_TABLE;
+    assign row_choice = row_entries[table_index];
+    assign column_choice[slot] = column_entries[table_index];
+
+    always_comb begin
+      row_next = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        row_next = row_next | ({(COLUMNS * 8){row_choice[row]}} & window[row]);
+      end
+    end
 
     clock_gate row_gate (
       .clk         (clk),
@@ -106,10 +106,8 @@ module tap_select
       .gated_clk   (row_clk)
     );
 
-    logic [COLUMNS-1:0][7:0] selected;
-
     always_ff @(posedge row_clk) begin
-      selected <= row_next[slot];
+      selected <= row_next;
     end
 
     assign row_select[slot] = selected;
@@ -129,17 +127,26 @@ module tap_select
 
   // operand registers, one group for each lane
   for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : lane_operands
-    logic operand_clk;
     logic [SLOTS-1:0][7:0] operand_next;
+    logic [SLOTS-1:0][7:0] operand;
+    logic operand_clk;
 
-    always_comb begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        operand_next[slot] = '0;
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : column
+      logic [OFFSETS-1:0] offsets;
+      logic [COLUMNS-1:0][7:0] selected;
+      logic [7:0] pixel;
+
+      assign offsets = column_select[slot];
+      assign selected = row_select[slot];
+
+      always_comb begin
+        pixel = '0;
         for (int offset = 0; offset < OFFSETS; offset++) begin
-          operand_next[slot] = operand_next[slot]
-                               | ({8{column_select[slot][offset]}} & row_select[slot][lane_index + offset]);
+          pixel = pixel | ({8{offsets[offset]}} & selected[lane_index + offset]);
         end
       end
+
+      assign operand_next[slot] = pixel;
     end
 
     clock_gate operand_gate (
@@ -148,8 +155,6 @@ module tap_select
       .test_enable (scan_en),
       .gated_clk   (operand_clk)
     );
-
-    logic [SLOTS-1:0][7:0] operand;
 
     always_ff @(posedge operand_clk) begin
       operand <= operand_next;

@@ -31,9 +31,7 @@ module window_former
   localparam int AHEAD = 16;
 
   function automatic int unsigned word_top(int unsigned group);
-    int unsigned top;
-    top = (LANES * group + LANES + 3) / 8;
-    return top > 8 ? 8 : top;
+    return (LANES * group + LANES + 3) / 8;
   endfunction
 
   function automatic logic group_places(int unsigned group);

@@ -1,0 +1,134 @@
+FLOW_ROOT := $(abspath $(ROOT))
+FLOW_BUILD ?= $(FLOW_ROOT)/build
+PLATFORM_DIR ?= $(FLOW_BUILD)/platform/asap7
+ORFS_DIR ?= $(FLOW_BUILD)/orfs
+DWC_DIR ?= $(FLOW_BUILD)/dwc
+FLOW_STAMPS = $(DWC_DIR)/stamps
+FLOW_LOGS = $(DWC_DIR)/logs
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+FLOW_SDC = $(FLOW_ROOT)/constraints/flow.sdc
+FLOW_THREADS = 8
+
+RTL_FILES ?= $(FLOW_ROOT)/rtl/dwc_pkg.sv $(filter-out %/dwc_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+ASAP7_USE_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(FLOW_ROOT)/flow/config.mk)
+
+# The platform sets DONT_USE_CELLS in its own config.mk, so the whole list
+# goes on make's command line, with DFFHQx4, which has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# floorplan
+CORE_UTILIZATION = 54
+DIE_ASPECT = 1.5
+PIN_CHANNEL = 8
+MACRO_HALO = 2
+WEST_GAP = 15
+MAX_ROUTING_LAYER = M7
+
+# placement
+PLACE_DENSITY = 0.60
+
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(ASAP7_USE_VT)" \
+	FLOW_SCRIPTS=$(FLOW_SCRIPTS) DWC_DIR=$(DWC_DIR) SDC=$(FLOW_SDC) \
+	CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_ASPECT=$(DIE_ASPECT) PIN_CHANNEL=$(PIN_CHANNEL) \
+	MACRO_HALO=$(MACRO_HALO) WEST_GAP=$(WEST_GAP) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	PLACE_DENSITY=$(PLACE_DENSITY) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+# A stamp holds the sha256 of a stage's inputs and settings and is
+# rewritten only when that changes, so a stage reruns on content, not dates.
+define write_stamp
+	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+define run_stage
+	rm -f $@
+	$(FLOW_ENV) $(2) /usr/bin/time -f '$(1) %e s' -o $(FLOW_LOGS)/$(1).time \
+		$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@cat $(FLOW_LOGS)/$(1).time
+endef
+
+.PHONY: platform synth scan floorplan pdn place place-check FORCE
+
+platform: $(PLATFORM_DIR).ready
+synth: $(DWC_DIR)/synth.v
+scan: $(DWC_DIR)/scan.odb
+floorplan: $(DWC_DIR)/floorplan.odb
+pdn: $(DWC_DIR)/pdn.odb
+place: $(DWC_DIR)/place.odb
+
+# platform copy
+$(FLOW_STAMPS)/platform.sha: FORCE
+	$(call write_stamp,$(FLOW_ROOT)/flow/setup_platform.sh \
+		$$(find $(FLOW_HOME)/platforms/asap7 \( -type f -o -type l \) | sort),)
+
+$(PLATFORM_DIR).ready: $(FLOW_STAMPS)/platform.sha
+	$(FLOW_ROOT)/flow/setup_platform.sh $(PLATFORM_DIR)
+	touch $@
+
+# synthesis by the stock flow
+ORFS_RESULTS = $(ORFS_DIR)/results/asap7/dwc/base
+ORFS_MAKE = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(ORFS_DIR) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk ROOT=$(FLOW_ROOT) \
+	PLATFORM_DIR=$(PLATFORM_DIR) WORK_HOME=$(ORFS_DIR) RTL_FILES="$(RTL_FILES)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+$(FLOW_STAMPS)/synth.sha: $(PLATFORM_DIR).ready FORCE
+	$(call write_stamp,$(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_STAMPS)/platform.sha,$(DONT_USE_CELLS))
+
+$(DWC_DIR)/synth.v: $(FLOW_STAMPS)/synth.sha
+	@mkdir -p $(ORFS_DIR)
+	rm -f $@
+	$(ORFS_MAKE) clean_synth > /dev/null
+	/usr/bin/time -f 'synth %e s' -o $(FLOW_LOGS)/synth.time \
+		$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/synth.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/synth.log; exit 1; }
+	cp $(ORFS_DIR)/reports/asap7/dwc/base/synth_stat.txt $(DWC_DIR)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@cat $(FLOW_LOGS)/synth.time
+
+# scan flops
+$(FLOW_STAMPS)/scan.sha: $(DWC_DIR)/synth.v FORCE
+	$(call write_stamp,$(DWC_DIR)/synth.v $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC) $(FLOW_STAMPS)/platform.sha,$(ASAP7_USE_VT))
+
+$(DWC_DIR)/scan.odb: $(FLOW_STAMPS)/scan.sha
+	$(call run_stage,scan,SYNTH_NETLIST=$(DWC_DIR)/synth.v)
+
+# floorplan, memories and pins
+$(FLOW_STAMPS)/floorplan.sha: $(DWC_DIR)/scan.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/scan.odb $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pins.tcl \
+		$(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC), \
+		$(CORE_UTILIZATION) $(DIE_ASPECT) $(PIN_CHANNEL) $(WEST_GAP) $(MAX_ROUTING_LAYER))
+
+$(DWC_DIR)/floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	$(call run_stage,floorplan)
+
+# taps and power grid
+$(FLOW_STAMPS)/pdn.sha: $(DWC_DIR)/floorplan.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl,$(MACRO_HALO))
+
+$(DWC_DIR)/pdn.odb: $(FLOW_STAMPS)/pdn.sha
+	$(call run_stage,pdn)
+
+# global placement
+$(FLOW_STAMPS)/place.sha: $(DWC_DIR)/pdn.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/pdn.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/pins.tcl \
+		$(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/checks.tcl $(FLOW_SCRIPTS)/image.py $(FLOW_SDC), \
+		$(PLACE_DENSITY) $(WEST_GAP) $(DONT_USE_CELLS))
+
+$(DWC_DIR)/place.odb: $(FLOW_STAMPS)/place.sha
+	$(call run_stage,place)
+
+# floorplan targets and early sign-off on the placed database
+place-check: $(DWC_DIR)/place.odb
+	$(FLOW_ENV) PLACED_DB=$(DWC_DIR)/place.odb $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl \
+		> $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; \
+		grep -E '^(ok|MISS|floorplan check|Error)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
+	cd $(FLOW_ROOT) && signoff run signoff/dwc.toml --early $(patsubst $(FLOW_ROOT)/%,%,$(DWC_DIR))/place.odb \
+		--out build/signoff/early
+
+FORCE:
