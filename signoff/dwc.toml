@@ -34,3 +34,32 @@ reason = "rst_n is an outside pin, asserted asynchronously and released through 
 
 [power]
 workload = "test=workload"
+
+# ready of the output stream, from the adjacent pointwise engine
+[[timing.port]]
+name = "out_tready"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+# ports outside the two streams
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

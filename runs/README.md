@@ -1,0 +1,12 @@
+# Runs
+
+| Run | Commit (RTL) | Stage reached | WNS (ps) | TNS (ps) | Hold | Overflow | DRC | Cell area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|
+| 8-lane first synthesis and placement | `60045c3` | global placement | -115.4 | -140.8 | not run | not run | not run | 12,604 | `first_synthesis.rst`, `placement_reset.rst` |
+| 6-lane placement | `746c9ee` | global placement | -139.2 | -810.8 | not run | not run | not run | 11,823 | `placement_reset.rst` |
+| 6-lane placement, reset stages, clean checkout | `7bd25d1` | global placement | -35.7 | -166.9 | not run | not run | not run | 11,816 | `placement_reset.rst` |
+
+WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncertainty, ideal clocks) after the placer's
+own repair. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
+`placed_6lanes.png` is the placement of the 6-lane run with reset stages. The last row ran from a clean checkout with an
+empty HOME, as CI runs (synthesis 161 s, scan 11 s, floorplan 9 s, grid 49 s, placement 1,618 s at 8 threads).
