@@ -3,7 +3,7 @@
 A mixed-kernel depthwise convolution engine for one tile of a phone NPU. It takes INT8 activations on a
 128-bit AXI4-Stream port, convolves each of up to 32 channels with its own 3x3, 5x5, 7x7 or 9x9 kernel,
 requantizes to INT8 and sends the result on a second 128-bit stream. It is one flat ASAP7 block, `dwc`,
-clocked at 1,066 MHz (938 ps), with eight lanes of nine multipliers, a line buffer of eight 256x64 SRAM
+clocked at 1,066 MHz (938 ps), with lanes of nine multipliers, a line buffer of eight 256x64 SRAM
 macros and a coefficient store of two more. It is built with six lanes, the count nearer the
 planned size at the first synthesis.
 
