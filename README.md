@@ -27,9 +27,9 @@ flow through global placement at the slow corner (5% derates, 28 ps uncertainty,
 | Cells after synthesis | at most 150,000 (1.5 x 100,000) | 85,735 | `make synth` |
 | Utilization at the floorplan | 54% | 54.01% | floorplan stage |
 | Outline | 3:2 | 236.7 x 157.8 um die, 232.4 x 150.1 um core | floorplan stage |
-| Setup WNS at global placement, SS | about -47 ps (5% of the period) | -35.7 ps, TNS -167 ps | `make place` |
+| Setup WNS at global placement, SS | about -47 ps (5% of the period) | -35.7 ps, TNS -167 ps after a trial `repair_design` that is not saved; the saved placement is unbuffered | `make place` |
 | Clock insertion and skew | 350 ps and 80 ps | not measured, no clock tree yet | |
-| SLVT share | at most 32% of cells | not measured yet | |
+| SLVT share | at most 32% of cells | 33.1% (28,336 of 85,735), missed | synthesis |
 | Static IR drop | at most 3% per rail | not measured, no routed database | |
 | Hold at SS and FF, routing, DRC, LVS | sign-off | not run | |
 
@@ -43,6 +43,11 @@ Open:
 - Setup at global placement is -35.7 ps, within the 5% aim but not met. The worst paths run from the window former's
   registered staging read select into the newest window row, where six lanes add one multiplexer level
   (`runs/placement_reset.rst`).
+- SLVT cells are 33.1% of the netlist, over the 32% limit. RVT is in the flavour list because the wrappers instantiate
+  RVT kit cells; a swap by slack after placement is planned.
+- The grid has M8 straps only over the macros: with M8 across the rows, the M2 rails could not be joined to M9
+  (PDN-0179). This departs from the plan's power section. The north macros lie 0.12 um below the core's top edge, since
+  the row, pin-track and macro-height grids cannot all meet at both edges.
 - Two mutants survive the testbench, both of which change only order or rate, not data: channel 25's 9x9 flag in the
   group scheduler (the priority of a 9x9 channel is not observable in any run) and the completing-group test of the output
   credit in `stream_out` (a rate change under back-pressure). Neither has a better test yet.
