@@ -59,7 +59,9 @@
       "+test=backpressure +seed=7",
       "+test=malformed +seed=8",
       "+test=reset_traffic +seed=9",
-      "+test=reset_min +seed=10"
+      "+test=reset_min +seed=10",
+      "+test=review +seed=11",
+      "+test=abandon +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

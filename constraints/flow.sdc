@@ -38,7 +38,7 @@ set_output_delay {*}$outside -min 0 [get_ports in_tready]
 # output stream and status
 set_output_delay {*}$outside -max 375 [get_ports {out_tdata[*] out_tvalid out_tlast out_tuser[*] cfg_error}]
 set_output_delay {*}$outside -min 0 [get_ports {out_tdata[*] out_tvalid out_tlast out_tuser[*] cfg_error}]
-set_input_delay {*}$outside -max 375 [get_ports out_tready]
+set_input_delay {*}$outside -max 420 [get_ports out_tready]
 set_input_delay {*}$outside -min 0 [get_ports out_tready]
 
 # test ports

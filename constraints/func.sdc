@@ -36,7 +36,7 @@ set_output_delay {*}$outside -min 0 [get_ports in_tready]
 # output stream
 set_output_delay {*}$outside -max 375 [get_ports {out_tdata[*] out_tvalid out_tlast out_tuser[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_tdata[*] out_tvalid out_tlast out_tuser[*]}]
-set_input_delay {*}$outside -max 375 [get_ports out_tready]
+set_input_delay {*}$outside -max 420 [get_ports out_tready]
 set_input_delay {*}$outside -min 0 [get_ports out_tready]
 
 # status

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case,
 and the plan in the Specification chapter carries its fix. The last column
-names the testbench run or flow run that covers it.
+names the testbench run or flow run that covers it. A second reading of the
+plan against the design as built raised R11 to R16. Each was given a directed
+test or a constraint and run; where the design already held, it was left as
+it was and the rule was written into the Specification or Interface chapter.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +68,33 @@ names the testbench run or flow run that covers it.
      - moderate
      - About 6,900 um2 of cells and a core of about 197 x 131 um, with 54% measured on the scan-swapped netlist at the floorplan.
      - First synthesis and floorplan, utilization check of the floorplan script
+   * - R11
+     - 31 channels of 3x3 and channel 31 of 9x9, one input beat every four cycles: channel 31 issues last in row step 15, and flush step 16 issues it first, while its row 15 may still be on its way from the staging row to macro 7.
+     - critical
+     - Held as built: a channel is not ready while its previous row is still in a staging row, in flush steps too. The rule is now stated in the Specification chapter (Group scheduler).
+     - Testbench run ``review`` (slow input with a 9x9 channel last, and one-channel 9x9 layers)
+   * - R12
+     - Back-pressure in the cycles of a pending staged write: a lane pipeline held by its clock gates would lose the word that the macro read in the last cycle before the hold.
+     - serious
+     - Held as built: nothing after issue is held. The scheduler only stops issuing lane groups, and the credits already reserve the FIFO places of the groups in flight.
+     - Testbench run ``review`` (``out_tready`` low for 1 to 20 cycles at many offsets, mixed 3x3 and 9x9)
+   * - R13
+     - A frame abandoned after row 5, or a configuration packet sent inside a frame: the frame could not drain, the header waited for an idle engine, and only a reset recovered.
+     - serious
+     - Fixed: a configuration header that arrives while a frame is open abandons that frame (Interface chapter, Abandoned frames). Rows of earlier frames are still sent in full.
+     - Testbench runs ``abandon`` and ``reset_traffic``
+   * - R14
+     - Budgets bound by the prefixes ``in_`` and ``out_`` miss ``in_tready`` (an output), ``out_tready`` (an input) and ``cfg_error``.
+     - serious
+     - Budgets are set by port direction: 420 ps on ``out_tready`` and ``in_tready``, 375 ps on ``cfg_error``, in the constraints and in the sign-off port table.
+     - Sign-off timing, port budgets
+   * - R15
+     - A window register of ``LANES+8`` columns refilled with one word a lane group cannot keep the columns that the next group needs, so each 3x3 group would take two cycles; at 6 lanes groups also start off the word boundaries.
+     - serious
+     - Held as built: each window row is a 24-column register that shifts by ``LANES`` a group and takes at most one word. An all-3x3 row step takes 359 cycles against 352 ideal.
+     - Testbench run ``review`` (row-step rate of all-3x3 and all-9x9 layers)
+   * - R16
+     - Requantization rounding, order and field widths left open, so the compiler could round differently from the engine.
+     - moderate
+     - Held as built: the Interface chapter (Result) gives one bit-exact formula, round half up, offset added before saturation, and now states that ``shift`` is unsigned.
+     - Testbench runs ``review`` (shifts 41 to 63) and ``workload``

@@ -33,17 +33,37 @@ Clocks and budgets
 ------------------
 
 ``clk`` runs at 938 ps and ``scan_clk`` at 10 ns, never together. The stream
-budgets count from the mean clock arrival at the block's registers: 420 ps of
-input delay on ``in_*`` and 375 ps of output delay on ``out_*``. Insertion
-delay must stay at or under 350 ps and skew at or under 80 ps, to balance with
+budgets count from the mean clock arrival at the block's registers and are set
+by port direction, not by name prefix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget outside the block
+     - Reason
+   * - ``in_tdata``, ``in_tvalid``, ``in_tlast``, ``in_tuser``
+     - 420 ps input delay
+     - DMA buffer across the tile
+   * - ``in_tready``
+     - 420 ps output delay
+     - returns across the tile to the DMA buffer
+   * - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser``, ``cfg_error``
+     - 375 ps output delay
+     - adjacent pointwise engine
+   * - ``out_tready``
+     - 420 ps input delay
+     - the larger of the two stream budgets, since the ready arrives late in the neighbour's cycle
+
+Insertion delay must stay at or under 350 ps and skew at or under 80 ps, to balance with
 the neighbouring engines; neither is measured yet.
 
 Reset and test
 --------------
 
 ``rst_n`` may be asserted at any time and must stay low for at least four
-``clk`` cycles. Ports close at once when it falls, and ``in_tready`` rises by
-the fourth rising edge after it rises. In operation ``test_mode`` and
+``clk`` cycles. Ports close at once when it falls, and ``in_tready`` rises at
+the third rising edge after it rises. In operation ``test_mode`` and
 ``scan_en`` are held at 0. Scan shift uses sixteen chains on ``scan_in`` and
 ``scan_out`` with ``test_mode`` and ``scan_en`` at 1. The chains are not
 stitched yet, so ``scan_out`` is tied low in the current netlist.

@@ -199,7 +199,7 @@ The first word of a channel holds:
      - Requantization multiplier, signed 16 bits
    * - 93:88
      - ``shift``
-     - Requantization right shift, 0 to 63
+     - Requantization right shift, unsigned 6 bits, 0 to 63
    * - 101:94
      - ``offset``
      - Output offset, signed 8 bits
@@ -228,8 +228,9 @@ cycles of that packet's last beat.
 
 A configuration packet is accepted only when the engine is idle (see
 Ordering). Its first beat waits in the input register, with ``in_tready``
-low, until every frame in progress has been completed, computed and sent, so
-no later beat of the packet is taken before then.
+low, until every complete frame has been computed and sent and an open frame
+has been abandoned (see Abandoned frames), so no later beat of the packet is
+taken before then.
 
 Frames
 ~~~~~~
@@ -241,6 +242,30 @@ counts ``4C`` beats a row and ``H`` rows a frame. Frames follow one another with
 the same configuration until the next configuration packet. Data beats that
 arrive while the engine is unconfigured (after reset or after an error) are
 accepted and discarded.
+
+A row that ends early is not detected, and the beats that follow are counted
+as the rest of it. A sender that stops a frame part way must therefore send a
+configuration packet next, which may repeat the current layer.
+
+Abandoned frames
+~~~~~~~~~~~~~~~~
+
+A frame is open from its first data beat until the last beat of its row
+``H-1``. A configuration header that arrives while a frame is open abandons
+that frame. The header waits in the input register, so no further data beat is
+taken, and the output of the abandoned frame is cut short:
+
+* Every frame completed before the abandoned one is still sent in full.
+* Which channel rows of the abandoned frame are sent depends on timing. The
+  rows sent for each channel are consecutive from its row 0. Each one
+  consists of beats 0 to ``b`` for some ``b``, in order, and may lack its last
+  beats, including the one with ``out_tlast``.
+* Every beat that is sent holds the result defined under Result for the pixels
+  received. A beat whose input did not all arrive is never sent.
+
+The header is accepted once the engine is idle, and the packet is then taken as
+usual. The next frame starts with the frame start flag, so a receiver can tell
+that the abandoned frame ended before ``H`` rows.
 
 Output stream
 -------------
@@ -322,9 +347,11 @@ Where requests meet on one resource, the outcome is as follows.
    * - Coefficient load and pass reads
      - Cannot meet: a configuration packet is accepted only when the engine is idle
    * - Configuration packet and data in flight
-     - The header waits in the input register until every frame in progress has been sent
+     - The header waits in the input register until every complete frame has been sent
    * - Configuration packet inside a frame (fewer than ``H`` rows received)
-     - The header waits in the input register; the frame never completes, so the engine stalls until reset. The sender must complete every frame first
+     - The frame is abandoned (see Abandoned frames), and the header waits in the input register until the engine is idle
+   * - Data beats after a row that ended early (``in_tlast`` before beat ``4C-1``)
+     - The beats are counted as the rest of that row
    * - Reset and a transfer in the same cycle
      - The transfer does not take place: ``in_tready`` and ``out_tvalid`` fall as ``rst_n`` falls
 
@@ -335,8 +362,9 @@ Reset
 takes ``in_tready``, ``out_tvalid`` and ``cfg_error`` low at once, without a
 clock. The reset clears every control register: the engine comes out of reset
 unconfigured, idle, with empty pipelines and with the row counter at 0. Data
-in flight, the line buffer and the coefficient store are lost. ``in_tready``
-rises by the fourth rising edge of ``clk`` after ``rst_n`` rises.
+in flight, the line buffer and the coefficient store are lost. ``in_tready`` rises at the third rising edge of ``clk`` after ``rst_n``
+rises, so the first beat is taken at the fourth, when ``rst_n`` rises well
+clear of an edge.
 Output beats that were not taken before the reset are not sent. ``clk`` is the
 only clock in operation, so the reset of that domain is the whole reset.
 

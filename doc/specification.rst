@@ -66,7 +66,7 @@ only after row step ``n`` has started, so the line buffer never runs more than
 one row ahead of the computation. For each row the engine records whether it
 is a real row of a frame and its index ``r`` within that frame. Row step ``n+1``
 starts when row step ``n`` has issued every channel due in it and either row
-``n+1`` has started or the last frame received is complete.
+``n+1`` has started or the last frame received is complete or abandoned.
 
 A channel is due at row step ``n`` when its output row ``y`` is a real row.
 This gives the skip rule of the plan: kernel ``k`` runs at frame row step
@@ -189,10 +189,34 @@ scheduler issues a ready 9x9 channel first, so that the staging rows drain and
 the input keeps moving, and otherwise the ready channel whose row arrived
 first. A channel whose newest row is masked is ready without input.
 
+A channel is not ready while its previous row is still in a staging row, that
+is until every word of that row has been written to its slot. This matters for
+a 9x9 channel, whose row stays staged until its row step is done, when the
+next row step needs no input (a flush step, or a one-channel layer whose next
+row is already staged). The channel then waits for the eight writes instead
+of reading the old row from the slot. A channel whose newest row is masked
+reads no staging row, even when a row of the next frame for the same channel
+is already staged.
+
 The scheduler counts lane groups from issue until they leave the result FIFO,
 and issues no new lane group while that count equals ``FIFO_DEPTH``, so no
 result is lost while ``out_tready`` is low. ``FIFO_DEPTH`` covers the lane
 pipeline, so the lanes run at full rate while the output is ready.
+
+Abandoned frames
+~~~~~~~~~~~~~~~~
+
+A configuration header that waits in the input register while a frame is open
+abandons that frame, as the Interface chapter defines. In that cycle
+``stream_in`` clears its row counters, and the scheduler removes the rows of
+the open frame from its record and clears its registered readiness, so no
+further channel of that frame is committed. The channel in progress and the
+one already committed run on, except that a lane group that waits for a staged
+word ends its channel, because no input can arrive behind the header. The line
+buffer marks the staging rows of the open frame and discards them once no
+issued lane group reads them and no write of theirs is in flight. Rows of
+earlier frames are kept, so their flush steps run as usual, and the engine
+becomes idle and takes the header when they are done.
 
 Pipeline
 --------

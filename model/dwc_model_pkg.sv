@@ -264,6 +264,23 @@ package dwc_model_pkg;
     return data;
   endfunction
 
+  // Leading beats of output row y whose input has all arrived, when rows 0 to
+  // rows - 1 of the frame were received and then extra beats of row rows.
+  // Beat b reaches h pixels into input beat b + 1 of the lowest row it needs.
+  function automatic int received_beats(int code, int channel, int y, int height, int rows, int extra);
+    int h = kernel_half(code);
+    int lowest = y + h < height ? y + h : height - 1;
+    int count = 0;
+    for (int b = 0; b < ROW_BEATS; b++) begin
+      int need = b + 1 < ROW_BEATS ? b + 1 : ROW_BEATS - 1;
+      if (lowest < rows || (lowest == rows && ROW_BEATS * channel + need < extra))
+        count++;
+      else
+        break;
+    end
+    return count;
+  endfunction
+
   // the four beats of one output row, beat b in bits 128b+127 to 128b
   function automatic row_t output_row(dwc_layer layer, dwc_frame frame, int channel, int y);
     row_t row;

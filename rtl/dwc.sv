@@ -101,6 +101,8 @@ module dwc
   logic                            row_start;
   logic                            frame_first;
   logic                            frame_open;
+  logic                            header_waiting;
+  logic                            abandon;
   logic [5:0]                      channels_started;
   logic [3:0]                      step;
   logic [1:0]                      staging_valid;
@@ -165,7 +167,9 @@ module dwc
     .row_start         (row_start),
     .frame_first       (frame_first),
     .channels_started  (channels_started),
-    .frame_open        (frame_open)
+    .frame_open        (frame_open),
+    .header_waiting    (header_waiting),
+    .abandon           (abandon)
   );
 
   config_unit configuration (
@@ -198,6 +202,8 @@ module dwc
     .beat_index        (beat_index),
     .beat_channel      (beat_channel),
     .row_start         (row_start),
+    .frame_first       (frame_first),
+    .abandon           (abandon),
     .step              (step),
     .staging_available (staging_available),
     .staging_valid     (staging_valid),
@@ -249,6 +255,8 @@ module dwc
     .frame_first       (frame_first),
     .channels_started  (channels_started),
     .frame_open        (frame_open),
+    .header_waiting    (header_waiting),
+    .abandon           (abandon),
     .row_start_allowed (row_start_allowed),
     .step              (step),
     .staging_valid     (staging_valid),

@@ -14,6 +14,8 @@ module group_scheduler
   input  logic                           frame_first,
   input  logic [5:0]                     channels_started,
   input  logic                           frame_open,
+  input  logic                           header_waiting,
+  input  logic                           abandon,
   output logic                           row_start_allowed,
   output logic [3:0]                     step,
 
@@ -174,7 +176,7 @@ module group_scheduler
       logic older;
       due[c] = configured && c < channels && kernel_due[kernels[c]];
       nine[c] = kernels[c] == KERNEL_9;
-      arrived = row_real[RECORD-1] || c < channels_started || !kernel_newest[kernels[c]];
+      arrived = row_real[RECORD-1] || !frame_open || c < channels_started || !kernel_newest[kernels[c]];
       older = (staging_older[0] && staging_channel[0] == 5'(c)) || (staging_older[1] && staging_channel[1] == 5'(c));
       ready[c] = due[c] && !taken[c] && arrived && !older;
     end
@@ -237,9 +239,10 @@ module group_scheduler
     for (int s = 0; s < 2; s++) begin
       commit_match[s] = staging_valid[s] && staging_channel[s] == cand_channel && staging_age[s] == 4'd0;
     end
-    commit_staged = |commit_match;
+    // a staged row of the next frame is not the newest row of a flush step
+    commit_staged = |commit_match && commit_on[ROWS-1];
     commit_staging = commit_match[1];
-    commit_rows = commit_on & ~{commit_staged, {(ROWS-1){1'b0}}};
+    commit_rows = commit_on & ~{|commit_match, {(ROWS-1){1'b0}}};
     for (int m = 0; m < SLOT_MACROS; m++) begin
       commit_reads[m] = commit_rows[{1'b0, 3'(m) - step_count[2:0]}]
                       || (3'(m) == step_count[2:0] && commit_rows[ROWS-1]);
@@ -260,6 +263,7 @@ module group_scheduler
   logic       group_read;
   logic       at_last_group;
   logic       do_prefill;
+  logic       cut;
 
   always_comb begin
     last_pass = 4'(kernel_passes(current_kernel) - 1);
@@ -275,6 +279,9 @@ module group_scheduler
     issue_group = more_groups && word_ready && credit_free;
     start_next = !current_active && next_valid && next_prefilled && next_base_valid && credit_free;
     group_read = issue_group && following_reads;
+    // no input arrives behind a waiting header, so a group that waits for a
+    // staged word ends its channel
+    cut = header_waiting && more_groups && !word_ready;
     at_last_group = !current_active || current_group == 4'(GROUPS - 1) || (issue_group && following == 4'(GROUPS - 1));
     do_prefill = next_valid && !next_prefilled && !group_read && !start_next && at_last_group;
   end
@@ -298,7 +305,7 @@ module group_scheduler
   always_comb begin
     step_done = all_issued && !next_valid && !current_active;
     pending = |row_real[8:5];
-    advance = step_done && (row_real[RECORD-1] || row_start || (!frame_open && pending));
+    advance = step_done && !abandon && (row_real[RECORD-1] || row_start || (!frame_open && pending));
   end
 
   // record and row step
@@ -315,6 +322,13 @@ module group_scheduler
       frame_id <= '0;
     end else if (!configured) begin
       row_real <= '0;
+    end else if (abandon) begin
+      // rows of the abandoned frame leave the record
+      for (int e = 0; e < RECORD; e++) begin
+        if (row_frame[e] == frame_id) begin
+          row_real[e] <= 1'b0;
+        end
+      end
     end else begin
       if (row_start) begin
         frame_id <= frame_new;
@@ -383,11 +397,11 @@ module group_scheduler
         ready_held <= '0;
         cand_valid <= 1'b0;
       end else begin
-        ready_held <= ready;
+        ready_held <= abandon ? '0 : ready;
         if (commit) begin
           taken[cand_channel] <= 1'b1;
         end
-        cand_valid <= pick_valid;
+        cand_valid <= pick_valid && !abandon;
         cand_channel <= pick;
       end
 
@@ -435,6 +449,8 @@ module group_scheduler
         if (following == 4'(GROUPS - 1) && last_pass == 4'd0) begin
           current_active <= 1'b0;
         end
+      end else if (cut) begin
+        current_active <= 1'b0;
       end else if (continue_pass) begin
         current_pass <= current_pass + 4'd1;
         if (current_group == 4'(GROUPS - 1) && current_pass + 4'd1 == last_pass) begin

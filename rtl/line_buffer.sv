@@ -10,6 +10,8 @@ module line_buffer
   input  logic [1:0]                     beat_index,
   input  logic [4:0]                     beat_channel,
   input  logic                           row_start,
+  input  logic                           frame_first,
+  input  logic                           abandon,
   input  logic [3:0]                     step,
   output logic                           staging_available,
 
@@ -34,6 +36,8 @@ module line_buffer
   logic [1:0][7:0] attempt_flight;
   logic [1:0][7:0] write_flight;
   logic [1:0]      settled;
+  logic [1:0]      member;
+  logic [1:0]      dropped;
   logic            target;
   logic            oldest;
   logic [3:0]      input_row;
@@ -84,7 +88,7 @@ module line_buffer
       end
       row_waiting = row_waiting & ~written[s] & ~attempt_flight[s] & ~write_flight[s];
       waiting[s] = row_waiting;
-      writable[s] = staging_valid[s] && settled[s] && !staging_hold[s] && |row_waiting;
+      writable[s] = staging_valid[s] && settled[s] && !staging_hold[s] && !dropped[s] && |row_waiting;
     end
     choose_valid = |writable;
     choose_row = writable[1] && (!writable[0] || oldest);
@@ -143,6 +147,8 @@ module line_buffer
       attempt_flight <= '0;
       write_flight <= '0;
       settled <= '0;
+      member <= '0;
+      dropped <= '0;
       target <= 1'b0;
       oldest <= 1'b0;
       input_row <= '0;
@@ -171,6 +177,17 @@ module line_buffer
           staging_valid[s] <= 1'b0;
           settled[s] <= 1'b0;
         end
+
+        // rows of an abandoned frame are discarded once no lane group reads
+        // them and no write of theirs is in flight
+        if (abandon && staging_valid[s] && member[s]) begin
+          dropped[s] <= 1'b1;
+        end
+        if (dropped[s] && !staging_keep[s] && attempt_flight[s] == '0 && write_flight[s] == '0) begin
+          staging_valid[s] <= 1'b0;
+          settled[s] <= 1'b0;
+          dropped[s] <= 1'b0;
+        end
         if (staging_incoming[s]) begin
           staging_beats[s] <= staging_beats[s] + 3'd1;
         end
@@ -183,6 +200,10 @@ module line_buffer
         staging_beats[free_row] <= 3'd1;
         written[free_row] <= '0;
         settled[free_row] <= 1'b0;
+        member[free_row] <= 1'b1;
+        if (frame_first && row_start) begin
+          member[!free_row] <= 1'b0;
+        end
         target <= free_row;
         oldest <= staging_valid[!free_row] ? !free_row : free_row;
       end

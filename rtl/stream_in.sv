@@ -29,7 +29,9 @@ module stream_in
   output logic         row_start,
   output logic         frame_first,
   output logic [5:0]   channels_started,
-  output logic         frame_open
+  output logic         frame_open,
+  output logic         header_waiting,
+  output logic         abandon
 );
 
   // input register, refilled at most every other cycle
@@ -74,6 +76,8 @@ module stream_in
     row_done = data_beat && beat_index == 2'd3 && last_channel;
     frame_first = row_in_frame == 8'd0;
     frame_open = row_active || row_in_frame != 8'd0;
+    header_waiting = full && beat_user && !config_busy;
+    abandon = header_waiting && frame_open;
   end
 
   always_ff @(posedge clk) begin
@@ -91,7 +95,8 @@ module stream_in
         full <= accept;
       end
 
-      if (config_beat) begin
+      // a header inside a frame ends that frame
+      if (config_beat || abandon) begin
         beat_index <= '0;
         beat_channel <= '0;
         channels_started <= '0;

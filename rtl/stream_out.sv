@@ -221,6 +221,8 @@ module stream_out
       queue_read_pointer <= 1'b0;
       queued <= 2'd0;
       out_tvalid <= 1'b0;
+      out_tuser <= '0;
+      out_tlast <= 1'b0;
       back_idle <= 1'b1;
     end else begin
       if (beat_write) begin
@@ -232,6 +234,8 @@ module stream_out
       queued <= queued + 2'(beat_write) - 2'(output_load);
       if (output_load) begin
         out_tvalid <= 1'b1;
+        out_tuser <= queue_head.user;
+        out_tlast <= queue_head.user[6:5] == 2'd3;
       end else if (out_tready) begin
         out_tvalid <= 1'b0;
       end
@@ -251,8 +255,6 @@ module stream_out
 
   always_ff @(posedge output_clk) begin
     out_tdata <= queue_head.data;
-    out_tuser <= queue_head.user;
-    out_tlast <= queue_head.user[6:5] == 2'd3;
   end
 
 endmodule

@@ -35,11 +35,21 @@ reason = "rst_n is an outside pin, asserted asynchronously and released through 
 [power]
 workload = "test=workload"
 
-# ready of the output stream, from the adjacent pointwise engine
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["scan_en ? scan_in"]
+reason = "scan arm of the synchronizer's first stage; the testbench runs mode func only, and the scan shift simulation of the netlist covers it"
+
+# ready signals of both streams, which cross the tile
 [[timing.port]]
 name = "out_tready"
 modes = ["func"]
-input_ns = [0.0, 0.375]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "in_tready"
+modes = ["func"]
+output_ns = [0.0, 0.420]
 
 # ports outside the two streams
 [[timing.port]]

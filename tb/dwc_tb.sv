@@ -9,13 +9,16 @@ module dwc_tb;
   localparam int IDLE_LIMIT = 5000;
   localparam int QUIET_CYCLES = 300;
   localparam int RESET_CYCLES = 4;
-  localparam int ACCEPT_EDGES = 4;
+  localparam int READY_EDGE = 3;
   localparam int ERROR_CYCLES = 32;
+  localparam int REFILL_GAP = 4;
+  localparam int REFILL_BEATS = 6;
 
   // stimulus styles
   localparam int PLAIN = 0;
   localparam int EXTREME = 1;
   localparam int EDGES = 2;
+  localparam int LARGE_SHIFT = 3;
 
   // malformed packet kinds
   localparam int BAD_ZERO_CHANNELS = 0;
@@ -39,6 +42,9 @@ module dwc_tb;
     int y;
     int step;
     logic first;
+    logic ordered;
+    logic optional;
+    int sendable;
     row_t data;
   } expect_t;
 
@@ -90,12 +96,20 @@ module dwc_tb;
   beat_t in_queue[$];
   beat_t staged[$];
   int in_gap_pct;
+  int in_pace;
+  int in_spacing;
   bit in_hold;
   bit in_restart;
 
   // output ready
   int ready_low_pct;
   bit ready_force_low;
+
+  // beats after a stall, counted from out_tready rising
+  bit refill_armed;
+  int refill_beats;
+  longint refill_last;
+  int refill_worst;
 
   // counters and marks
   longint cycle;
@@ -128,6 +142,14 @@ module dwc_tb;
   int frame_step[int];
   int frame_count;
   longint row_cycle[longint];
+  int order_last[longint];
+  longint head_cycle;
+
+  // rows of abandoned frames
+  expect_t dropped_rows[MAX_CHANNELS][$];
+  int abandoned_whole;
+  int abandoned_cut;
+  int abandoned_missing;
 
   function automatic void fail(string reason);
     if (!failed)
@@ -163,8 +185,10 @@ module dwc_tb;
     for (int c = 0; c < MAX_CHANNELS; c++) begin
       expect_rows[c].delete();
       next_beat[c] = 0;
+      dropped_rows[c].delete();
     end
     frame_step.delete();
+    order_last.delete();
   endfunction
 
   // Row step order. Within a frame a channel of half-size h gives row y at
@@ -187,6 +211,42 @@ module dwc_tb;
     end
   endfunction
 
+  // Channels other than 9x9 leave a row step in the order in which their
+  // input rows arrived, which within a frame row is the channel order. Steps
+  // without an input row (flush) are not checked.
+  function automatic void check_order(expect_t row, int channel);
+    longint key = longint'(row.frame) * 1024 + longint'(row.step);
+    if (!row.ordered)
+      return;
+    if (order_last.exists(key) && order_last[key] > channel)
+      fail($sformatf("channel %0d row %0d (row step %0d) left after channel %0d of the same row step, though its input row arrived first",
+                     channel, row.y, row.step, order_last[key]));
+    order_last[key] = channel;
+  endfunction
+
+  // Rows of an abandoned frame that are still due when the next
+  // configuration is taken were cut short or left out.
+  function automatic void drop_abandoned(int frame);
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      while (expect_rows[c].size() != 0 && expect_rows[c][0].frame < frame && expect_rows[c][0].optional) begin
+        if (next_beat[c] != 0)
+          abandoned_cut++;
+        else
+          abandoned_missing++;
+        next_beat[c] = 0;
+        dropped_rows[c].push_back(expect_rows[c].pop_front());
+      end
+  endfunction
+
+  // names a beat that belongs to an abandoned frame before it is failed as
+  // an extra beat or a mismatch
+  function automatic void check_late(int channel, int beat, logic [127:0] data);
+    foreach (dropped_rows[channel][i])
+      if (dropped_rows[channel][i].data[128 * beat +: 128] == data)
+        fail($sformatf("beat %0d of channel %0d row %0d of abandoned frame %0d left after the next configuration was taken",
+                       beat, channel, dropped_rows[channel][i].y, dropped_rows[channel][i].frame));
+  endfunction
+
   function automatic void score_beat(logic [127:0] data, logic last, logic [7:0] user);
     int channel = int'(user[4:0]);
     int beat = int'(user[6:5]);
@@ -194,20 +254,39 @@ module dwc_tb;
     word_t want;
     int shown;
     if (expect_rows[channel].size() == 0) begin
+      check_late(channel, beat, data);
       fail($sformatf("extra output beat: channel %0d beat %0d frame start %0d", channel, beat, user[7]));
       return;
     end
     row = expect_rows[channel][0];
+
+    // a row of an abandoned frame may stop after any beat, and the next row
+    // of that frame then starts at beat 0
+    if (row.optional && beat == 0 && next_beat[channel] != 0 && expect_rows[channel].size() > 1
+        && expect_rows[channel][1].optional && expect_rows[channel][1].frame == row.frame) begin
+      abandoned_cut++;
+      void'(expect_rows[channel].pop_front());
+      next_beat[channel] = 0;
+      row = expect_rows[channel][0];
+    end
+
     if (beat != next_beat[channel]) begin
+      check_late(channel, beat, data);
       fail($sformatf("channel %0d row %0d: beat %0d arrived where beat %0d was due", channel, row.y, beat, next_beat[channel]));
       return;
     end
-    if (user[7] != row.first)
+    if (beat >= row.sendable)
+      fail($sformatf("channel %0d row %0d beat %0d of abandoned frame %0d was sent, though its input did not all arrive",
+                     channel, row.y, beat, row.frame));
+    if (user[7] != row.first) begin
+      check_late(channel, beat, data);
       fail($sformatf("channel %0d row %0d beat %0d: frame start flag is %0d", channel, row.y, beat, user[7]));
+    end
     if (last != (beat == ROW_BEATS - 1))
       fail($sformatf("channel %0d row %0d beat %0d: out_tlast is %0d", channel, row.y, beat, last));
     want = row.data[128 * beat +: 128];
     if (data != want) begin
+      check_late(channel, beat, data);
       shown = 0;
       for (int i = 0; i < BEAT_PIXELS && shown < 4; i++)
         if (data[8 * i +: 8] != want[8 * i +: 8]) begin
@@ -218,8 +297,12 @@ module dwc_tb;
       fail($sformatf("mismatch on channel %0d row %0d beat %0d of frame %0d", channel, row.y, beat, row.frame));
     end
     check_step(row.frame, row.step, channel, row.y);
+    if (beat == 0)
+      check_order(row, channel);
     if (beat == ROW_BEATS - 1) begin
       row_cycle[row_key(row.frame, channel, row.y)] = cycle;
+      if (row.optional)
+        abandoned_whole++;
       void'(expect_rows[channel].pop_front());
       next_beat[channel] = 0;
     end
@@ -239,6 +322,10 @@ module dwc_tb;
       first_data_cycle = cycle;
     if (beat.mark)
       mark_cycle = cycle;
+    if (beat.head) begin
+      head_cycle = cycle;
+      drop_abandoned(beat.frames_before);
+    end
     if (beat.head && sending_before(beat.frames_before))
       fail("a configuration beat after the header was taken before every output row of the frames ahead of it was sent");
     if (await_accept) begin
@@ -272,15 +359,29 @@ module dwc_tb;
       end
       if (error_expected && !cfg_error)
         fail("cfg_error fell before a valid configuration");
+
+      // a configuration taken at this edge drops the rows of an abandoned
+      // frame before the output beat of the same edge is scored
+      if (in_handshake)
+        take_input();
       if (out_handshake) begin
         if (!rst_n)
           fail("an output beat was taken while rst_n was low");
         out_beats++;
         last_out_cycle = cycle;
         score_beat(out_tdata, out_tlast, out_tuser);
+        if (refill_armed) begin
+          refill_beats++;
+          if (refill_beats > 1 && cycle - refill_last > refill_worst)
+            refill_worst = int'(cycle - refill_last);
+          if (refill_beats > 1 && cycle - refill_last > REFILL_GAP)
+            fail($sformatf("output beat %0d after a stall came %0d cycles after the one before, over %0d", refill_beats,
+                           cycle - refill_last, REFILL_GAP));
+          refill_last = cycle;
+          if (refill_beats == REFILL_BEATS)
+            refill_armed = 0;
+        end
       end
-      if (in_handshake)
-        take_input();
       if (in_handshake || out_handshake || ready_force_low || in_hold || !busy())
         idle_cycles = 0;
       else
@@ -298,8 +399,10 @@ module dwc_tb;
     prev_user = out_tuser;
 
     // next input beat; fields are random while in_tvalid is low
+    if (in_handshake)
+      in_spacing = in_pace - 1;
     if (in_restart || in_handshake || !in_tvalid) begin
-      if (in_queue.size() != 0 && !in_hold && (in_restart || $urandom_range(99) >= in_gap_pct)) begin
+      if (in_queue.size() != 0 && !in_hold && (in_restart || (in_spacing <= 0 && $urandom_range(99) >= in_gap_pct))) begin
         in_tvalid <= 1'b1;
         in_tdata <= in_queue[0].data;
         in_tlast <= in_queue[0].last;
@@ -310,6 +413,8 @@ module dwc_tb;
         in_tdata <= {$urandom, $urandom, $urandom, $urandom};
         in_tlast <= 1'($urandom);
         in_tuser <= 1'($urandom);
+        if (in_spacing > 0)
+          in_spacing--;
       end
       in_restart = 0;
     end
@@ -366,6 +471,8 @@ module dwc_tb;
       endcase
     if (shift > 40)
       shift = 40;
+    if (style == LARGE_SHIFT && $urandom_range(1))
+      shift = signed_range(41, 63);
   endfunction
 
   function automatic void stage_beat(word_t data, bit last, bit user, bit head);
@@ -444,6 +551,9 @@ module dwc_tb;
         row.y = y;
         row.step = y + kernel_half(layer.code[c]);
         row.first = y == 0;
+        row.ordered = layer.code[c] != 3 && y + kernel_half(layer.code[c]) < layer.height;
+        row.optional = 1'b0;
+        row.sendable = ROW_BEATS;
         row.data = output_row(layer, frame, c, y);
         expect_rows[c].push_back(row);
       end
@@ -470,6 +580,23 @@ module dwc_tb;
     expect_frame(layer, frame);
     stage_frame_beats(frame);
     return frame;
+  endfunction
+
+  // Rows 0 to rows - 1 of the frame expected last, then extra beats of row
+  // rows, the last of them marked. Each output row of the frame becomes
+  // optional, and may be sent up to the last beat whose input is staged here.
+  function automatic void stage_abandoned(dwc_layer layer, dwc_frame frame, int rows, int extra);
+    int id = frame_count - 1;
+    for (int c = 0; c < layer.channels; c++)
+      foreach (expect_rows[c][i])
+        if (expect_rows[c][i].frame == id) begin
+          expect_rows[c][i].optional = 1'b1;
+          expect_rows[c][i].sendable = received_beats(layer.code[c], c, expect_rows[c][i].y, layer.height, rows, extra);
+        end
+    stage_frame_rows(frame, 0, rows, 1'b0);
+    for (int b = 0; b < extra; b++)
+      stage_beat(frame.input_beat(b / ROW_BEATS, rows, b % ROW_BEATS), b == extra - 1, 1'b0, 1'b0);
+    staged[staged.size() - 1].mark = 1'b1;
   endfunction
 
   // data rows with no output expected
@@ -600,6 +727,7 @@ module dwc_tb;
     in_queue.delete();
     send_staged();
     in_restart = 1;
+    in_spacing = 0;
     @(posedge clk);
     #(reset_phase * period_ns);
     rst_n = 1'b1;
@@ -607,13 +735,25 @@ module dwc_tb;
     await_accept = check_first && in_queue.size() != 0;
   endtask
 
-  // the first transfer after reset is taken by the edge after the fourth
+  // in_tready rises at rising edge READY_EDGE after rst_n rises, and the
+  // beat presented since the reset is taken at the edge after it
   task automatic check_first_accept();
-    wait_cycles(ACCEPT_EDGES + 2);
+    bit presented = await_accept;
+    int rise = -1;
+    repeat (READY_EDGE + 3) begin
+      @(negedge clk);
+      if (in_tready && rise < 0)
+        rise = int'(cycle - release_cycle);
+    end
+    if (rise < 0)
+      fail($sformatf("in_tready was still low %0d rising edges after rst_n rose", READY_EDGE + 3));
+    else if (rise != READY_EDGE)
+      fail($sformatf("in_tready rose at rising edge %0d after rst_n rose, not at edge %0d", rise, READY_EDGE));
     if (await_accept)
-      fail($sformatf("the beat presented after reset was not taken by rising edge %0d", ACCEPT_EDGES + 1));
-    else if (accept_cycle > release_cycle + ACCEPT_EDGES + 1)
-      fail($sformatf("the beat presented after reset was taken at rising edge %0d", accept_cycle - release_cycle));
+      fail($sformatf("the beat presented after reset was not taken by rising edge %0d", READY_EDGE + 3));
+    else if (presented && accept_cycle != release_cycle + READY_EDGE + 1)
+      fail($sformatf("the beat presented after reset was taken at rising edge %0d, not %0d", accept_cycle - release_cycle,
+                     READY_EDGE + 1));
     if (cfg_error)
       fail("cfg_error is high after reset");
   endtask
@@ -621,7 +761,7 @@ module dwc_tb;
   task automatic power_on_reset(int length);
     reset_assert(length);
     reset_release(0);
-    wait_cycles(ACCEPT_EDGES + 2);
+    wait_cycles(READY_EDGE + 3);
   endtask
 
   task automatic expect_error(string what);
@@ -978,19 +1118,30 @@ module dwc_tb;
     check_first_accept();
     drain(20);
 
-    // A configuration inside a frame waits at the port until reset. Rows
-    // that come out before the reset are still compared with the model.
+    // A configuration inside a frame abandons it and is taken once the
+    // engine is idle, and the frame after it must be whole.
     random_codes(code, 0, 3);
     layer = stage_config(4, 6, code, PLAIN);
     frame = random_frame(4, 6, PLAIN);
     expect_frame(layer, frame);
-    stage_frame_rows(frame, 0, signed_range(1, 4), 1'b0);
-    random_codes(code, 0, 3);
-    layer = stage_config(2, 2, code, PLAIN);
+    stage_abandoned(layer, frame, signed_range(1, 4), signed_range(0, 15));
+    traffic(2, 2, 1);
     send_staged();
-    wait_cycles(1000);
-    if (!in_tvalid || !in_queue[0].head)
-      fail("a configuration packet inside a frame did not wait at the port");
+    drain(20);
+
+    // The same again, with a reset soon after the header has entered the
+    // input register, so the engine may still be cutting the frame short.
+    random_codes(code, 0, 3);
+    layer = stage_config(4, 6, code, PLAIN);
+    frame = random_frame(4, 6, PLAIN);
+    expect_frame(layer, frame);
+    stage_abandoned(layer, frame, signed_range(1, 4), signed_range(0, 15));
+    traffic(2, 2, 1);
+    mark_cycle = -1;
+    send_staged();
+    while (mark_cycle < 0 || !(in_tvalid && in_queue.size() != 0 && in_queue[0].head))
+      @(negedge clk);
+    wait_cycles($urandom_range(12));
     reset_assert(RESET_CYCLES);
     traffic(3, 3, 1);
     reset_release(1);
@@ -1020,6 +1171,325 @@ module dwc_tb;
     drain(QUIET_CYCLES);
   endtask
 
+  // 9x9 rows read back while their staged write may still be pending: 31
+  // channels of 3x3 ahead of one 9x9 channel, and one 9x9 channel alone,
+  // with slow input
+  task automatic slow_nine();
+    int code[MAX_CHANNELS];
+    dwc_layer layer;
+    foreach (code[c])
+      code[c] = 0;
+    code[MAX_CHANNELS - 1] = 3;
+    in_pace = 4;
+    layer = stage_config(32, 16, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+
+    in_pace = 3;
+    layer = stage_config(32, 16, code, PLAIN);
+    repeat (2)
+      void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+
+    foreach (code[c])
+      code[c] = 3;
+    for (int pace = 4; pace <= 6; pace += 2) begin
+      in_pace = pace;
+      layer = stage_config(1, 12, code, PLAIN);
+      repeat (2)
+        void'(stage_frame(layer, PLAIN));
+      send_staged();
+      drain(20);
+    end
+
+    foreach (code[c])
+      code[c] = 0;
+    code[MAX_CHANNELS - 1] = 3;
+    in_pace = 4;
+    layer = stage_config(32, 3, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+    in_pace = 1;
+  endtask
+
+  // out_tready low for 1 to 20 cycles, either periodic from a random offset
+  // or at random, over spells of a few hundred cycles
+  task automatic pulse_pattern();
+    int low;
+    int high;
+    int length;
+    bit periodic;
+    while (pattern_on) begin
+      ready_force_low = 0;
+      wait_cycles($urandom_range(30));
+      low = signed_range(1, 20);
+      high = signed_range(1, 30);
+      periodic = $urandom_range(1);
+      length = signed_range(150, 500);
+      for (int spent = 0; spent < length && pattern_on; spent += low + high) begin
+        if (!periodic) begin
+          low = signed_range(1, 20);
+          high = signed_range(1, 30);
+        end
+        ready_force_low = 1;
+        wait_cycles(low);
+        ready_force_low = 0;
+        wait_cycles(high);
+      end
+    end
+    ready_force_low = 0;
+    pattern_done = 1;
+  endtask
+
+  // mixed 3x3 and 9x9 layers under short output stalls
+  task automatic short_stalls();
+    int code[MAX_CHANNELS];
+    dwc_layer layer;
+    foreach (code[c])
+      code[c] = c % 4 == 1 ? 3 : 0;
+    layer = stage_config(16, 10, code, PLAIN);
+    repeat (2)
+      void'(stage_frame(layer, PLAIN));
+    foreach (code[c])
+      code[c] = c < 4 || c >= 28 ? 3 : 0;
+    layer = stage_config(32, 9, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    pattern_on = 1;
+    pattern_done = 0;
+    fork
+      pulse_pattern();
+    join_none
+    while (busy())
+      @(negedge clk);
+    pattern_on = 0;
+    while (!pattern_done)
+      @(negedge clk);
+    drain(20);
+  endtask
+
+  // Row 5 ends on beat 100 by in_tlast, and the sender completes the frame
+  // with 28 more beats. The engine counts beats, so the model takes the
+  // beats in order as the frame.
+  task automatic short_row();
+    int code[MAX_CHANNELS];
+    int channels = 32;
+    int ends[$];
+    int sent = 0;
+    dwc_layer layer;
+    dwc_frame frame;
+    random_codes(code, 0, 1);
+    layer = stage_config(channels, 16, code, PLAIN);
+    frame = random_frame(channels, 16, PLAIN);
+    expect_frame(layer, frame);
+    for (int y = 0; y < 16; y++)
+      ends.push_back((y + 1) * ROW_BEATS * channels - (y >= 5 ? 28 : 0));
+    ends.push_back(16 * ROW_BEATS * channels);
+    for (int y = 0; y < 16; y++)
+      for (int c = 0; c < channels; c++)
+        for (int b = 0; b < ROW_BEATS; b++) begin
+          sent++;
+          stage_beat(frame.input_beat(c, y, b), sent inside {ends}, 1'b0, 1'b0);
+        end
+    random_codes(code, 0, 3);
+    layer = stage_config(3, 4, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+  endtask
+
+  // Row step length in the steady state, from the last output beat of each
+  // row step, with full-rate input and the output always ready. The limit
+  // is the specification's 10% over the lane work of a row step.
+  task automatic row_step_rate(int code_all, int height);
+    int code[MAX_CHANNELS];
+    int half = kernel_half(code_all);
+    int first = 1;
+    int last = height - 1 - half;
+    int ideal = GROUPS * kernel_passes(code_all) * MAX_CHANNELS;
+    longint ends[];
+    real per_step;
+    dwc_layer layer;
+    foreach (code[c])
+      code[c] = code_all;
+    layer = stage_config(MAX_CHANNELS, height, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+    ends = new[height];
+    for (int y = 0; y < height; y++) begin
+      ends[y] = 0;
+      for (int c = 0; c < MAX_CHANNELS; c++)
+        if (row_cycle[row_key(frame_count - 1, c, y)] > ends[y])
+          ends[y] = row_cycle[row_key(frame_count - 1, c, y)];
+    end
+    per_step = real'(ends[last] - ends[first]) / real'(last - first);
+    $display("row step %0dx%0d: %0.1f cycles against %0d of lane work (%0.3f)", kernel_size(code_all),
+             kernel_size(code_all), per_step, ideal, per_step / real'(ideal));
+    if (per_step > 1.10 * real'(ideal))
+      fail($sformatf("an all-%0dx%0d layer takes %0.1f cycles a row step, over 1.10 of %0d", kernel_size(code_all),
+                     kernel_size(code_all), per_step, ideal));
+  endtask
+
+  // Stalls of 40 cycles in an all-3x3 layer fill the result FIFO. Once
+  // out_tready is high again, the groups waiting there reach the port at the
+  // requantizer rate: the first freed beat place lets the head group leave the
+  // FIFO, five edges before its beat is in the output register, and a group
+  // that completes no beat never waits for a beat place.
+  task automatic stall_refill();
+    int code[MAX_CHANNELS];
+    int remaining;
+    dwc_layer layer;
+    foreach (code[c])
+      code[c] = 0;
+    layer = stage_config(MAX_CHANNELS, 4, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    refill_worst = 0;
+    wait_cycles(100);
+    while (busy()) begin
+      ready_force_low = 1;
+      wait_cycles(40);
+      remaining = 0;
+      for (int c = 0; c < MAX_CHANNELS; c++)
+        remaining += ROW_BEATS * expect_rows[c].size() - next_beat[c];
+      ready_force_low = 0;
+      refill_beats = 0;
+      refill_armed = remaining > 2 * REFILL_BEATS;
+      wait_cycles(20);
+      refill_armed = 0;
+    end
+    drain(20);
+    $display("stall refill: at most %0d cycles between the first %0d beats after a stall", refill_worst, REFILL_BEATS);
+  endtask
+
+  // shifts above 40, where only the offset is left
+  task automatic large_shifts();
+    int code[MAX_CHANNELS];
+    dwc_layer layer;
+    random_codes(code, 0, 3);
+    layer = stage_config(8, 3, code, LARGE_SHIFT);
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+  endtask
+
+  task automatic run_review();
+    int parts;
+    cycle_limit = 400000;
+    if (!$value$plusargs("parts=%h", parts))
+      parts = 'h3f;
+    power_on_reset(RESET_CYCLES + $urandom_range(4));
+    if (parts[0])
+      slow_nine();
+    if (parts[1])
+      short_stalls();
+    if (parts[2])
+      short_row();
+    if (parts[3]) begin
+      row_step_rate(0, 8);
+      row_step_rate(3, 10);
+    end
+    if (parts[4])
+      stall_refill();
+    if (parts[5])
+      large_shifts();
+  endtask
+
+  // A frame abandoned after rows full rows and extra beats of the next,
+  // behind a complete frame of the same layer when complete_first is set.
+  // A new configuration and one frame of it follow at once, and that frame
+  // is checked in full. The configuration must be taken within the lane work
+  // of two row steps, plus the flush steps of the complete frame.
+  task automatic abandon_case(int channels, int height, int code[MAX_CHANNELS], bit complete_first, int rows, int extra);
+    int next_code[MAX_CHANNELS];
+    int work = 0;
+    int steps = 2;
+    int limit;
+    dwc_layer layer;
+    dwc_frame frame;
+    layer = stage_config(channels, height, code, PLAIN);
+    for (int c = 0; c < channels; c++) begin
+      work += GROUPS * kernel_passes(code[c]);
+      if (complete_first && kernel_half(code[c]) + 2 > steps)
+        steps = kernel_half(code[c]) + 2;
+    end
+    limit = steps * work + 200;
+    if (complete_first)
+      void'(stage_frame(layer, PLAIN));
+    frame = random_frame(channels, height, PLAIN);
+    expect_frame(layer, frame);
+    stage_abandoned(layer, frame, rows, extra);
+
+    random_codes(next_code, 0, 3);
+    layer = stage_config(signed_range(1, 4), 3, next_code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    abandoned_whole = 0;
+    abandoned_cut = 0;
+    abandoned_missing = 0;
+    mark_cycle = -1;
+    send_staged();
+
+    // the layer's own header is taken before the marked beat, the next one after it
+    while (mark_cycle < 0)
+      @(negedge clk);
+    head_cycle = -1;
+    while (head_cycle < 0 && cycle < mark_cycle + limit)
+      @(negedge clk);
+    if (head_cycle < 0)
+      fail($sformatf("the configuration after a frame abandoned in row %0d after %0d beats was not taken within %0d cycles; in_tready %0d, cfg_error %0d",
+                     rows, extra, limit, in_tready, cfg_error));
+    $display("abandon in row %0d after %0d beats: configuration taken %0d cycles after the last data beat; rows %0d whole, %0d cut, %0d left out",
+             rows, extra, head_cycle - mark_cycle, abandoned_whole, abandoned_cut, abandoned_missing);
+    drain(20);
+  endtask
+
+  task automatic run_abandon();
+    int code[MAX_CHANNELS];
+    cycle_limit = 150000;
+    in_gap_pct = 10;
+    ready_low_pct = 30;
+    power_on_reset(RESET_CYCLES + $urandom_range(4));
+
+    // mixed layer, inside row 5 and at its end
+    foreach (code[c])
+      code[c] = c % 4;
+    abandon_case(32, 16, code, 0, 5, 100);
+    abandon_case(32, 16, code, 0, 6, 0);
+
+    // in the first rows of a frame while the flush steps of the one before run
+    random_codes(code, 2, 3);
+    abandon_case(8, 6, code, 1, signed_range(0, 2), signed_range(1, 31));
+    random_codes(code, 0, 3);
+    abandon_case(32, 4, code, 1, 0, signed_range(1, 60));
+
+    // The last row of a complete 9x9 frame stays staged until its row step
+    // is done, so it is still there when the next frame is abandoned in its
+    // first beats. Only the rows of the abandoned frame may be dropped.
+    foreach (code[c])
+      code[c] = 3;
+    for (int channels = 1; channels <= 3; channels++)
+      abandon_case(channels, 10, code, 1, 0, signed_range(1, 3));
+
+    // Slow input and a ready output, so that lane groups wait for the words
+    // of the newest row. One 3x3 channel abandoned at beat 3 of row 3 has its
+    // row 2 committed and waiting for beat 3.
+    ready_low_pct = 0;
+    in_pace = 8;
+    foreach (code[c])
+      code[c] = 0;
+    abandon_case(1, 8, code, 0, 3, 3);
+    for (int i = 0; i < 4; i++) begin
+      int channels = signed_range(1, 2);
+      random_codes(code, 0, i % 2);
+      abandon_case(channels, 8, code, i / 2, signed_range(2, 5), signed_range(1, ROW_BEATS * channels - 1));
+    end
+    in_pace = 1;
+  endtask
+
   initial begin
     clk = 1'b0;
     scan_clk = 1'b0;
@@ -1033,6 +1503,8 @@ module dwc_tb;
     in_tuser <= 1'b0;
     out_tready <= 1'b0;
     in_gap_pct = 0;
+    in_pace = 1;
+    in_spacing = 0;
     in_hold = 0;
     in_restart = 0;
     ready_low_pct = 0;
@@ -1061,6 +1533,11 @@ module dwc_tb;
     pattern_on = 0;
     pattern_done = 0;
     reset_phase = 0.5;
+    head_cycle = -1;
+    refill_armed = 0;
+    refill_beats = 0;
+    refill_last = 0;
+    refill_worst = 0;
     foreach (next_beat[c])
       next_beat[c] = 0;
 
@@ -1088,6 +1565,8 @@ module dwc_tb;
       "malformed": run_malformed();
       "reset_traffic": run_reset_traffic();
       "reset_min": run_reset_min();
+      "review": run_review();
+      "abandon": run_abandon();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
