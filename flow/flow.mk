@@ -50,7 +50,7 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: platform synth scan floorplan pdn place place-check FORCE
+.PHONY: platform synth scan floorplan pdn place place-check stitch resize cts grt route final views gds FORCE
 
 platform: $(PLATFORM_DIR).ready
 synth: $(DWC_DIR)/synth.v
@@ -58,6 +58,14 @@ scan: $(DWC_DIR)/scan.odb
 floorplan: $(DWC_DIR)/floorplan.odb
 pdn: $(DWC_DIR)/pdn.odb
 place: $(DWC_DIR)/place.odb
+stitch: $(DWC_DIR)/stitch.odb
+resize: $(DWC_DIR)/resize.odb
+cts: $(DWC_DIR)/cts.odb
+grt: $(DWC_DIR)/grt.odb
+route: $(DWC_DIR)/route.odb
+final: $(DWC_DIR)/final.odb $(DWC_DIR)/final.gds
+views: $(DWC_DIR)/dwc_slow.lib $(DWC_DIR)/dwc_fast.lib $(DWC_DIR)/final.gds
+gds: $(DWC_DIR)/final.gds
 
 # platform copy
 $(FLOW_STAMPS)/platform.sha: FORCE
@@ -122,6 +130,73 @@ $(FLOW_STAMPS)/place.sha: $(DWC_DIR)/pdn.odb FORCE
 
 $(DWC_DIR)/place.odb: $(FLOW_STAMPS)/place.sha
 	$(call run_stage,place)
+
+# scan chains by placement order
+$(FLOW_STAMPS)/stitch.sha: $(DWC_DIR)/place.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/place.odb $(FLOW_SCRIPTS)/stitch.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC),)
+
+$(DWC_DIR)/stitch.odb: $(FLOW_STAMPS)/stitch.sha
+	$(call run_stage,stitch)
+
+# electrical repair and legal placement
+$(FLOW_STAMPS)/resize.sha: $(DWC_DIR)/stitch.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/stitch.odb $(FLOW_SCRIPTS)/resize.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC),$(DONT_USE_CELLS))
+
+$(DWC_DIR)/resize.odb: $(FLOW_STAMPS)/resize.sha
+	$(call run_stage,resize)
+
+# clock tree and timing repair
+$(FLOW_STAMPS)/cts.sha: $(DWC_DIR)/resize.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/resize.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/trunk.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC),$(DONT_USE_CELLS))
+
+$(DWC_DIR)/cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(call run_stage,cts)
+
+# global route, repair and fill
+$(FLOW_STAMPS)/grt.sha: $(DWC_DIR)/cts.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/cts.odb $(FLOW_SCRIPTS)/grt.tcl $(FLOW_SCRIPTS)/trunk.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC),$(DONT_USE_CELLS) $(MAX_ROUTING_LAYER))
+
+$(DWC_DIR)/grt.odb: $(FLOW_STAMPS)/grt.sha
+	$(call run_stage,grt)
+
+# detailed route
+$(FLOW_STAMPS)/route.sha: $(DWC_DIR)/grt.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/grt.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC),$(MAX_ROUTING_LAYER))
+
+$(DWC_DIR)/route.odb: $(FLOW_STAMPS)/route.sha
+	$(call run_stage,route)
+
+# final database, netlist, DEF, LEF, parasitics and timing reports
+$(FLOW_STAMPS)/final.sha: $(DWC_DIR)/route.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SCRIPTS)/image.py $(FLOW_SDC),)
+
+$(DWC_DIR)/final.odb: $(FLOW_STAMPS)/final.sha
+	$(call run_stage,final)
+
+# Liberty views, one corner a session
+$(DWC_DIR)/dwc_%.lib: $(DWC_DIR)/final.odb $(FLOW_SCRIPTS)/liberty.tcl $(FLOW_ROOT)/constraints/func.sdc
+	$(FLOW_ENV) ROOT=$(FLOW_ROOT) VIEW_CORNER=$* $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/liberty.tcl \
+		> $(FLOW_LOGS)/liberty_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/liberty_$*.log; exit 1; }
+
+# GDS from the final DEF, with the memories left as empty cells: the kit
+# ships no layout for fakeram_256x64
+GDS_FILES = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+$(DWC_DIR)/final.gds: $(DWC_DIR)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(DWC_DIR)/klayout.lyt --reference-dir $(DWC_DIR) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	cd $(DWC_DIR) && GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=dwc -rd in_def=final.def \
+		-rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/gds.log; exit 1; }
 
 # floorplan targets and early sign-off on the placed database
 place-check: $(DWC_DIR)/place.odb

@@ -20,7 +20,8 @@ step() {
   fi
 }
 
-step signoff-function signoff run signoff/dwc.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci
+step signoff-function signoff run signoff/dwc.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
+step four-state make own-fourstate
 step flow-place make place
 step floorplan-check make place-check
 

@@ -57,14 +57,3 @@ write_db $::env(DWC_DIR)/place.odb
 write_def $::env(DWC_DIR)/place.def
 exec klayout -b -r $::env(FLOW_SCRIPTS)/image.py -rd def_file=$::env(DWC_DIR)/place.def \
     -rd lefs=[join [physical_view_files] ,] -rd out=$::env(DWC_DIR)/placed.png
-
-# Slack as placed is set by unbuffered high-fanout nets (scan_en, the tap
-# broadcast). An estimate after repair_design is reported too, and the
-# repaired netlist is not saved.
-repair_design
-estimate_parasitics -placement
-puts "place: after repair_design, not saved"
-report_worst_slack -max
-report_tns -max
-report_checks -path_delay max -group_path_count 5 -format summary
-report_checks -path_delay max -path_group clk -fields {slew cap fanout}

@@ -1,0 +1,47 @@
+source $::env(FLOW_SCRIPTS)/views.tcl
+source $::env(FLOW_SCRIPTS)/checks.tcl
+read_db $::env(DWC_DIR)/route.odb
+read_corner_views
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+set reports $::env(DWC_DIR)/reports
+
+# database, layout and netlist, written ahead of extraction, which drops
+# the router's patches
+global_connect
+check_supplies
+write_db $::env(DWC_DIR)/final.odb
+write_def $::env(DWC_DIR)/final.def
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $::env(DWC_DIR)/final.v
+write_abstract_lef -bloat_occupied_layers $::env(DWC_DIR)/final.lef
+
+# parasitics
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(DWC_DIR)/final.spef
+
+# timing at both corners with extracted wires
+source $platform/setRC.tcl
+set_upper_layer_rc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    puts "final: corner $corner"
+    report_worst_slack -max -corner $corner
+    report_tns -max -corner $corner
+    report_worst_slack -min -corner $corner
+    report_tns -min -corner $corner
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format summary
+report_checks -path_delay min -corner fast -group_path_count 5 -format summary
+report_checks -path_delay max -corner slow -fields {slew cap fanout} > $reports/worst_setup_slow.rpt
+report_checks -path_delay min -corner fast -fields {slew cap fanout} > $reports/worst_hold_fast.rpt
+report_checks -path_delay min -corner slow -fields {slew cap fanout} > $reports/worst_hold_slow.rpt
+report_checks -path_delay max -corner fast -fields {slew cap fanout} > $reports/worst_setup_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
+report_design_area
+
+# picture
+exec klayout -b -r $::env(FLOW_SCRIPTS)/image.py -rd def_file=$::env(DWC_DIR)/final.def \
+    -rd lefs=[join [physical_view_files] ,] -rd out=$::env(DWC_DIR)/routed.png
