@@ -301,7 +301,9 @@ input, because ASAP7 has no scan flop with an asynchronous reset. Its output
 gates ``in_tready``, ``out_tvalid`` and ``cfg_error`` directly, so no port
 takes a transfer once ``rst_n`` is low, and it resets all control state
 synchronously. Every clock gate in front of registers with a reset is enabled
-during reset. Data registers have no reset. In test mode the synchronizer is
+during reset. Data registers have no reset, apart from ``out_tlast`` and
+``out_tuser``, which are cleared with ``out_tvalid`` so that no control output
+is unknown after reset. In test mode the synchronizer is
 held out of reset. The reset must last at least four ``clk`` cycles: two for
 the synchronizer, one for the synchronous clear of every control register,
 and one of margin.
@@ -311,3 +313,30 @@ output, so the chains invert). Sixteen chains are stitched by placement order
 after global placement. Clock gates are ``clock_gate`` instances around
 ``ICGx*`` cells, each in front of a whole register group, with their test
 enable on ``scan_en``.
+
+The chains are cut into sixteen vertical strips of equal flop count, and each
+chain runs up the west half of its strip and back down the east half, so both
+of its ends lie near the scan pins at the west end of the south edge. Chain 15
+starts with the two synchronizer stages (``scan_in[15]`` to the first stage's
+multiplexer, then the second stage), so that no chain ends on the first stage.
+
+Clock tree
+----------
+
+The clock mux is held at the southwest corner, next to the clock pins. Its
+output runs to the root of the tree at the centre of the die as the trunk,
+with its repeaters, on M6 and M7 with twice the normal spacing. Below the
+root the tree builder balances every leaf net, those behind clock gates and
+the free ones, with SLVT buffers and clusters of at most 16 sinks within
+25 um. The wrappers' RVT clock gates and mux are moved to SLVT ahead of the
+tree. The ten memories are taken off the tree while it is built and then hung
+on the nearest free leaf, since the tree builder would clock them from a macro
+tree of their own, well ahead of the flops.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``ec39916``. The outline that the 54%
+utilization gives on that netlist is fixed from then on: a die of 236.736 by
+157.824 um (37,362.6 um2) with a core of 232.416 by 150.120 um. A later RTL
+change needs a reason from a report, a review or a failing test.

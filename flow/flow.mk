@@ -50,7 +50,7 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: platform synth scan floorplan pdn place place-check stitch resize cts grt route final views gds FORCE
+.PHONY: platform synth scan floorplan pdn place place-check stitch resize cts grt route eco final views gds handoff FORCE
 
 platform: $(PLATFORM_DIR).ready
 synth: $(DWC_DIR)/synth.v
@@ -63,6 +63,7 @@ resize: $(DWC_DIR)/resize.odb
 cts: $(DWC_DIR)/cts.odb
 grt: $(DWC_DIR)/grt.odb
 route: $(DWC_DIR)/route.odb
+eco: $(DWC_DIR)/eco.odb
 final: $(DWC_DIR)/final.odb $(DWC_DIR)/final.gds
 views: $(DWC_DIR)/dwc_slow.lib $(DWC_DIR)/dwc_fast.lib $(DWC_DIR)/final.gds
 gds: $(DWC_DIR)/final.gds
@@ -171,6 +172,15 @@ $(FLOW_STAMPS)/route.sha: $(DWC_DIR)/grt.odb FORCE
 $(DWC_DIR)/route.odb: $(FLOW_STAMPS)/route.sha
 	$(call run_stage,route)
 
+# last violations, repaired on the routed database; not yet in the chain to
+# the final database, since its detailed route leaves broken nets
+$(FLOW_STAMPS)/eco.sha: $(DWC_DIR)/route.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC),$(DONT_USE_CELLS) $(MAX_ROUTING_LAYER))
+
+$(DWC_DIR)/eco.odb: $(FLOW_STAMPS)/eco.sha
+	$(call run_stage,eco)
+
 # final database, netlist, DEF, LEF, parasitics and timing reports
 $(FLOW_STAMPS)/final.sha: $(DWC_DIR)/route.odb FORCE
 	$(call write_stamp,$(DWC_DIR)/route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/views.tcl \
@@ -197,6 +207,19 @@ $(DWC_DIR)/final.gds: $(DWC_DIR)/final.odb
 		-rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/gds.log; exit 1; }
+
+# hand-off views for tile integration
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+handoff: $(DWC_DIR)/final.odb $(DWC_DIR)/dwc_slow.lib $(DWC_DIR)/dwc_fast.lib $(DWC_DIR)/final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $(DWC_DIR)/final.gds $(HANDOFF_DIR)/dwc.gds
+	cp $(DWC_DIR)/final.lef $(HANDOFF_DIR)/dwc.lef
+	cp $(DWC_DIR)/final.v $(HANDOFF_DIR)/dwc.v
+	cp $(DWC_DIR)/final.spef $(HANDOFF_DIR)/dwc.spef
+	cp $(DWC_DIR)/dwc_slow.lib $(DWC_DIR)/dwc_fast.lib $(HANDOFF_DIR)/
+	cp $(FLOW_ROOT)/constraints/func.sdc $(HANDOFF_DIR)/dwc_func.sdc
+	cp $(FLOW_ROOT)/constraints/shift.sdc $(HANDOFF_DIR)/dwc_shift.sdc
+	ls -l $(HANDOFF_DIR)
 
 # floorplan targets and early sign-off on the placed database
 place-check: $(DWC_DIR)/place.odb

@@ -33,7 +33,7 @@ modes = ["func"]
 reason = "rst_n is an outside pin, asserted asynchronously and released through reset_sync"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[coverage.exclude]]
 module = "reset_sync"

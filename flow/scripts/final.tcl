@@ -25,19 +25,16 @@ write_spef $::env(DWC_DIR)/final.spef
 source $platform/setRC.tcl
 set_upper_layer_rc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    puts "final: corner $corner"
-    report_worst_slack -max -corner $corner
-    report_tns -max -corner $corner
-    report_worst_slack -min -corner $corner
-    report_tns -min -corner $corner
-}
-report_checks -path_delay max -corner slow -group_path_count 5 -format summary
-report_checks -path_delay min -corner fast -group_path_count 5 -format summary
-report_checks -path_delay max -corner slow -fields {slew cap fanout} > $reports/worst_setup_slow.rpt
-report_checks -path_delay min -corner fast -fields {slew cap fanout} > $reports/worst_hold_fast.rpt
-report_checks -path_delay min -corner slow -fields {slew cap fanout} > $reports/worst_hold_slow.rpt
-report_checks -path_delay max -corner fast -fields {slew cap fanout} > $reports/worst_setup_fast.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 5 -format summary
+report_checks -path_delay min -scenes fast -group_path_count 5 -format summary
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} > $reports/worst_setup_slow.rpt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} > $reports/worst_hold_fast.rpt
+report_checks -path_delay min -scenes slow -fields {slew cap fanout} > $reports/worst_hold_slow.rpt
+report_checks -path_delay max -scenes fast -fields {slew cap fanout} > $reports/worst_setup_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 report_design_area

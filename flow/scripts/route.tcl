@@ -19,8 +19,8 @@ filler_placement $fill
 global_connect
 check_placement -verbose
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
     -drc_report_iter_step 5 -or_seed 1 -verbose 1
 
 # ASAP7's technology LEF carries no antenna rules, so this only confirms

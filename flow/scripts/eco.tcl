@@ -1,0 +1,73 @@
+source $::env(FLOW_SCRIPTS)/views.tcl
+source $::env(FLOW_SCRIPTS)/checks.tcl
+read_db $::env(DWC_DIR)/route.odb
+read_corner_views
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+set reports $::env(DWC_DIR)/reports
+
+source $platform/setRC.tcl
+set_upper_layer_rc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# routed slack with extracted wires
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# repair on the routed database
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_crit_vt_swap -verbose
+repair_timing -hold -hold_margin 5 -verbose
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# new, moved or resized cells lose the wires of their nets
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+
+# fill again, then route the open nets
+set fill {}
+foreach vt $::env(ASAP7_USE_VT) {
+    set tag [string map {VT ""} $vt]
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill ${cell}_ASAP7_75t_$tag
+    }
+}
+set_placement_padding -global -left 0 -right 0
+filler_placement $fill
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1
+
+write_db $::env(DWC_DIR)/eco.odb
