@@ -3,16 +3,20 @@ Integration notes
 
 The DWC engine is one flat block, ``dwc``, placed once in each of the four
 NPU tiles. This chapter gives what the tile needs to place, clock and connect
-it. The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built
-yet, so the figures below come from the placed database and are estimates.
+it. ``make handoff`` builds the views in ``build/handoff/``: GDS, an abstract
+LEF, Liberty for the slow and fast corners (each written in a session of its
+own), the netlist, SPEF and the two mode SDCs. The figures below come from run
+``b2``, which is routed but not signed off. The memories have a typical timing
+view only, so every figure that passes through them is an estimate. The SDCs
+source ``/opt/signoff/sdc.tcl`` for the mean clock arrival of the budgets.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 3:2. At the current floorplan the die is
-236.7 x 157.8 um, from 54% utilization of standard cells and macros on the
-scan-swapped netlist (commit ``7bd25d1``). The outline is fixed at RTL freeze,
-which has not been declared yet.
+The block is a rectangle of 3:2. The die is 236.736 x 157.824 um
+(37,362.6 um2), from 54% utilization of standard cells and macros on the
+scan-swapped netlist of the frozen RTL (commit ``ec39916``), and stays fixed
+from RTL freeze on.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +60,9 @@ by port direction, not by name prefix:
      - the larger of the two stream budgets, since the ready arrives late in the neighbour's cycle
 
 Insertion delay must stay at or under 350 ps and skew at or under 80 ps, to balance with
-the neighbouring engines; neither is measured yet.
+the neighbouring engines. The routed block of run ``b2`` does not meet either: 447 ps of
+insertion and 153 ps of skew at SS, 311 ps and 110 ps at FF, with the memories the latest
+sinks. Integration must allow for these figures until the tree is rebuilt.
 
 Reset and test
 --------------
@@ -65,8 +71,9 @@ Reset and test
 ``clk`` cycles. Ports close at once when it falls, and ``in_tready`` rises at
 the third rising edge after it rises. In operation ``test_mode`` and
 ``scan_en`` are held at 0. Scan shift uses sixteen chains on ``scan_in`` and
-``scan_out`` with ``test_mode`` and ``scan_en`` at 1. The chains are not
-stitched yet, so ``scan_out`` is tied low in the current netlist.
+``scan_out`` with ``test_mode`` and ``scan_en`` at 1. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``, 665 or 666 flops long, and inverts, since the scan flops
+have only an inverted output; chain 15 starts with the reset synchronizer.
 
 Power
 -----

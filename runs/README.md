@@ -5,8 +5,11 @@
 | 8-lane first synthesis and placement | `60045c3` | global placement | -115.4 | -140.8 | not run | not run | not run | 12,604 | `first_synthesis.rst`, `placement_reset.rst` |
 | 6-lane placement | `746c9ee` | global placement | -139.2 | -810.8 | not run | not run | not run | 11,823 | `placement_reset.rst` |
 | 6-lane placement, reset stages, clean checkout | `7bd25d1` | global placement | -35.7 | -166.9 | not run | not run | not run | 11,816 | `placement_reset.rst` |
+| `b2`, first full pass | `ec39916` (flow `0481434`) | GDS and full sign-off | -97.0 | -2,133 | -6.7 at FF | 0 | 0 router, 23 KLayout (M6.W.2) | 13,240 | `first_full_pass.rst`, `clock_tree.rst` |
 
-WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncertainty, ideal clocks) after the placer's
-own repair. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
-`placed_6lanes.png` is the placement of the 6-lane run with reset stages. The last row ran from a clean checkout with an
+WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncertainty), with ideal clocks after the placer's
+own repair for the placement rows, and from `signoff run` on the extracted routed block for `b2`. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
+`placed_6lanes.png` is the placement of the 6-lane run with reset stages. The `7bd25d1` row ran from a clean checkout with an
 empty HOME, as CI runs (synthesis 161 s, scan 11 s, floorplan 9 s, grid 49 s, placement 1,618 s at 8 threads).
+`routed_dwc.png` is the routed block of run `b2`. `signoff.csv` holds the figures of the `b2` sign-off run, written by
+`signoff run --record`.
