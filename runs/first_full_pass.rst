@@ -83,6 +83,22 @@ route then reported 190 broken nets and the session ended with signal 11. The
 final database is therefore the routed one without the ECO, and the misses
 above stand in ``signoff/pending``.
 
+The cause was the stage's own extraction at its start: ``extract_parasitics``
+drops the router's patches, so the patched nets read as broken. A second run
+on a copy of the routed database estimated from the global routes instead and
+kept the routed cells locked. It repaired hold with 152 buffers, rerouted 330
+nets and routed to 0 violations in 13 minutes, then stopped on a missing
+report folder before writing its database:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 152 hold buffers.
+   eco: 330 nets rerouted
+   [INFO DRT-0199]   Number of violations = 0.
+   [ERROR ODB-0269] Unable to open /var/cache/dwc-build/ecotry/reports/eco_drc.rpt to write markers
+
+The folder is now created by the stage; the stage has not been run since.
+
 Passed in the same run: lock, design, bench, gatesim on both netlists,
 coverage, mutants, size, equivalence with the synthesized netlist, structure,
 crossings, placement, macros, grid, routing, LVS, constraints, exceptions,

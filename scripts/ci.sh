@@ -21,8 +21,8 @@ step() {
 }
 
 step signoff-function signoff run signoff/dwc.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
-step four-state make own-fourstate
 step flow-place make place
+step four-state make own-fourstate
 step floorplan-check make place-check
 
 echo "failed: ${missed[*]:-none}"

@@ -6,20 +6,12 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set reports $::env(DWC_DIR)/reports
+file mkdir $reports
 
 source $platform/setRC.tcl
 set_upper_layer_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
-
-# routed slack with extracted wires
-define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-puts "eco: before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
 
 # cells as routed
 set before [dict create]
@@ -31,11 +23,35 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 global_route -start_incremental
+
+# slack with wires estimated from the global routes
+# extract_parasitics drops the router's patches, and the detailed route of
+# this stage then finds the patched nets broken, so nothing is extracted here.
+estimate_parasitics -global_routing
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_crit_vt_swap -verbose
 repair_timing -hold -hold_margin 5 -verbose
-set_placement_padding -global -left 1 -right 1
+# Cells as routed stay where they are, so only new and resized cells move
+# and only their nets are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -global -left 0 -right 0
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # new, moved or resized cells lose the wires of their nets
 set touched [dict create]

@@ -54,8 +54,12 @@ simulation, each seen to fail once on a bad input; `make signoff`.
 Open, each with its figure in `signoff/pending`:
 - Setup misses by 97 ps on 60 endpoints at SS, all on the window former's registered staging read select into window
   row 8, where six lanes add a multiplexer level. Hold misses by 6.7 ps on one scan path at FF.
-- The ECO stage (`flow/scripts/eco.tcl`) that should repair these on the routed database is scripted but not in the
-  chain to the final database: its detailed route left 190 nets broken and the session ended with signal 11.
+- The ECO stage (`flow/scripts/eco.tcl`) that should repair these on the routed database is not in the chain to the
+  final database yet. Its first run extracted parasitics at its start, which drops the router's patches, and its
+  detailed route then found 190 nets broken (signal 11). With estimates from the global routes and the routed cells
+  locked, a second run on a copy of the routed database repaired hold (152 buffers, 330 nets rerouted) and routed to
+  0 violations in 13 minutes, but stopped before writing its database on a missing report folder, now created. It
+  has not been run since, and its repair sees only one setup miss with its two-corner estimate.
 - The clock tree misses both its limits: 447 ps of insertion and 153 ps of skew at SS. The trunk from the mux to the
   centre costs about 130 ps, and the tree builder pads the free branches to the deepest gated ones. The memories,
   hung on the nearest free leaf after the tree is built, are the latest sinks (`runs/clock_tree.rst`). 16 clock pins
