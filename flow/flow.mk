@@ -192,9 +192,7 @@ $(DWC_DIR)/route.spef: $(DWC_DIR)/route.odb $(FLOW_SCRIPTS)/extract.tcl
 	mv $@.new $@
 
 # last violations, repaired on the routed database with its extracted
-# parasitics, then routed incrementally; not in the chain to the final
-# database, since its detailed route stops on a pin without access points
-# (DRT-1231)
+# parasitics, then routed incrementally
 $(FLOW_STAMPS)/eco.sha: $(DWC_DIR)/route.odb $(DWC_DIR)/route.spef FORCE
 	$(call write_stamp,$(DWC_DIR)/route.odb $(DWC_DIR)/route.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/views.tcl \
 		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC_FILES), \
@@ -204,8 +202,8 @@ $(DWC_DIR)/eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(call run_stage,eco)
 
 # final database, netlist, DEF, LEF, parasitics and timing reports
-$(FLOW_STAMPS)/final.sha: $(DWC_DIR)/route.odb FORCE
-	$(call write_stamp,$(DWC_DIR)/route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/views.tcl \
+$(FLOW_STAMPS)/final.sha: $(DWC_DIR)/eco.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/views.tcl \
 		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SCRIPTS)/image.py $(FLOW_SCRIPTS)/units.py $(FLOW_SDC_FILES),)
 
 $(DWC_DIR)/final.odb: $(FLOW_STAMPS)/final.sha

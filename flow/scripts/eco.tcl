@@ -41,6 +41,86 @@ set_opt_config -disable_buffer_pruning false
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_crit_vt_swap -verbose
 keep_rvt_to_wrappers
 repair_timing -hold -hold_margin 5 -verbose -libraries [get_libs *INVBUF_LVT*]
+
+# slew misses on the extracted wires
+# The resizer takes a net's wire from its global route once it touches it,
+# and leaves a net alone that it finds within the limit so: on run b3 the
+# requantizers' scan enable read 255 ps that way at the fast corner, and
+# 334 ps with the extracted wires, as sign-off reads it. Each input still
+# over the limit with the routed SPEF is therefore split off here, with
+# every load of its net as far from the driver or farther, behind a
+# buffer beside the driver.
+proc slew_misses {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc pin_xy {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+set far_nets [dict create]
+foreach name [slew_misses] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+        puts "eco: slew over the limit at $name, an output or a port, left to repair_design"
+        continue
+    }
+    dict lappend far_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set split 0
+set um [$block getDbUnitsPerMicron]
+dict for {net_name misses} $far_nets {
+    set net [get_nets -of_objects [lindex $misses 0]]
+    set driver {}
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            lappend loads $pin
+        }
+    }
+    if {$driver eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        puts "eco: slew over the limit on $net_name, driven by a port or a clock net, not split"
+        continue
+    }
+    lassign [pin_xy $driver] x0 y0
+    set reach {}
+    foreach pin $misses {
+        lassign [pin_xy $pin] x y
+        lappend reach [expr {abs($x - $x0) + abs($y - $y0)}]
+    }
+    set reach [tcl::mathfunc::min {*}$reach]
+    set far {}
+    foreach pin $loads {
+        lassign [pin_xy $pin] x y
+        if {abs($x - $x0) + abs($y - $y0) >= $reach / 2} {
+            lappend far $pin
+        }
+    }
+    if {[llength $far] == [llength $loads]} {
+        puts "eco: slew over the limit on $net_name, all [llength $loads] loads far from the driver, not split"
+        continue
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $far \
+        -location [list [expr {double($x0) / $um}] [expr {double($y0) / $um}]] \
+        -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+    puts [format "eco: %s split, %d of %d loads from %.1f um behind eco_slew_%d" $net_name [llength $far] \
+        [llength $loads] [expr {$reach / 2.0 / $um}] $split]
+    incr split
+}
 # Cells as routed stay where they are, so only new and resized cells move
 # and only their nets are routed again.
 set locked {}
@@ -113,9 +193,12 @@ set_placement_padding -global -left 0 -right 0
 filler_placement $fill
 global_connect
 check_placement -verbose
-# A pin left without access stops the router. The fill beside its cell is
-# then drawn again without decap cells, whose M1 can stand in the way, and
-# the router runs again, up to five times.
+# A pin left without access stops the router (DRT-1231), on a net that the
+# ECO did not touch: in run b3, requantizers[0].unit/value[5]/SE, whose
+# net the router had ripped up in a region with new cells. The wires of
+# every net on that pin's cell are then dropped too, the fill beside the
+# cell is drawn again without decap cells, whose M1 can stand in the way,
+# and the router runs again, up to five times.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1} message]
@@ -136,9 +219,12 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbInst_destroy $other
         incr cleared
     }
+    set dropped [dict create]
+    drop_wires $inst dropped
     filler_placement [lsearch -all -inline -glob $fill FILLER*]
     global_connect
-    puts "eco: $pin without access, $cleared fill cells beside [$inst getName] drawn again without decaps"
+    puts "eco: $pin without access, wires of [dict size $dropped] nets of its cell dropped,\
+        $cleared fill cells beside it drawn again without decaps"
 }
 
 puts "eco: after"

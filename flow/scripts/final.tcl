@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/views.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
-read_db $::env(DWC_DIR)/route.odb
+read_db $::env(DWC_DIR)/eco.odb
 read_corner_views
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

@@ -14,6 +14,17 @@ set block [ord::get_db_block]
 set reports $::env(DWC_DIR)/reports
 file mkdir $reports
 
+# a clock buffer of a register's own, beside it
+proc own_clock_buffer {pin cell name} {
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set um [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+        -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] -buffer_name $name
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+}
+
 # early clock sinks
 # The tree builder can hang a register on a branch buffer rather than a
 # leaf, 75 ps or more ahead of the latest sink. Such a register gets a clock
@@ -30,14 +41,31 @@ set early 0
 foreach entry $latencies {
     lassign $entry latency pin
     if {$latency >= $latest - 75} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
-        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-        -buffer_name early_clock_$early
-    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    own_clock_buffer $pin BUFx2_ASAP7_75t_L early_clock_$early
     puts [format "grt: %s at %.1f ps, latest %.1f ps, behind early_clock_%d" [get_full_name $pin] $latency $latest $early]
     incr early
+}
+
+# registers on a branch
+# A register hung on a branch net, beside the next level's buffers, sees
+# that net's whole wire: in run b3 one such register's clock pin had 75.8 ps
+# of slew at the typical corner, against 60. It too gets a buffer of its
+# own beside it.
+set branch 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set drives_buffers 0
+    foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [string match {BUF*} [[[$sink getInst] getMaster] getName]]} {
+            set drives_buffers 1
+            break
+        }
+    }
+    if {!$drives_buffers} continue
+    own_clock_buffer $pin BUFx4f_ASAP7_75t_SL branch_clock_$branch
+    puts [format "grt: %s on branch net %s, behind branch_clock_%d" [get_full_name $pin] [$net getName] $branch]
+    incr branch
 }
 unset_case_analysis [get_ports test_mode]
 set_placement_padding -global -left 1 -right 1

@@ -14,10 +14,16 @@ foreach vt $::env(ASAP7_USE_VT) {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 
-# functional mode, with ideal input edges: a driving cell would be counted
-# into every arc of the model
+# functional mode, with ideal input edges: write_timing_model counts a
+# port's driving cell into every arc, the clock port's too, and a later
+# set_input_transition does not remove it, so the mode's driving cell is
+# left out while its constraints are read
 set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 source $::env(ROOT)/constraints/func.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_input_transition 0 [all_inputs]
 read_spef $::env(DWC_DIR)/final.spef
 write_timing_model -library_name dwc_$corner -cell_name dwc $::env(DWC_DIR)/dwc_$corner.lib
