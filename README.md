@@ -17,8 +17,10 @@ window former and tap select (green) between the memory rows; lanes (orange); FI
 
 The design is routed to GDS but **not signed off**. Figures come from run `b3` (flow of commit `6843dda`, RTL of commit
 `ec39916`), from `make timing` on its final database with extracted parasitics, which equals sign-off's timing to
-0.1 ps on run `b2` (`runs/timing_correlation.rst`). The full `signoff run` of run `b3` had not finished when this
-commit was made, so the sign-off rows stand as in `signoff/pending`.
+0.1 ps on run `b2` (`runs/timing_correlation.rst`), and from `signoff run --record` on run `b3` (SIGNOFF OPEN, 25
+checks passed; open: slack, clocks, electrical). Commit `9a053d0` changes the flow after placement (ECO stage back in
+the chain, a clock buffer for a register on a branch net, slew misses split with the routed SPEF); no run of it has
+finished at this commit.
 
 | Target | Limit | Measured (run `b3`) | From |
 |---|---|---|---|
@@ -28,7 +30,7 @@ commit was made, so the sign-off rows stand as in `signoff/pending`.
 | Setup, SS, 5% OCV, extracted | 0 ps | +35.6 ps (func), +7,362.5 ps (shift) | `make timing` |
 | Hold, SS and FF | 0 ps | -8.6 ps at SS, -6.4 ps at FF on scan_in port paths (func), missed | `make timing` |
 | Line-buffer read, macro to window register | one cycle, no exception | +170.7 ps at SS, +325.9 ps at FF | `make timing`, `runs/b3_line_buffer_read_*.rpt` |
-| Clock insertion delay | at most 350 ps | 348.8 ps at SS, 237.8 ps at FF (routed, extracted; own check not yet read) | `runs/clock_tree_balance.rst` |
+| Clock insertion delay | at most 350 ps | 348.8 ps at SS, 237.8 ps at FF (routed, extracted; own clock check) | `runs/clock_tree_balance.rst` |
 | Clock skew | at most 80 ps | 72.4 ps at SS, 50.2 ps at FF (same) | as above |
 | Hold buffers after the tree | none | 2,542 (1,131 on scan inputs), against 8,376 in `b2` | repair stage log |
 | Utilization at the floorplan | 54% | 53.52% (frozen die 236.736 x 157.824 um) | floorplan log |
@@ -45,17 +47,17 @@ buffers on every switching port; the frozen outline stated in the floorplan; han
 their timing check (`make handoff`, `make handoff-check`); the congestion picture (`make congestion`).
 
 Open:
-- Hold misses of up to 8.6 ps on scan_in port paths. The ECO stage repairs them and 18 slew nets on the routed
-  database, but its detailed route stops on `requantizers[0].unit/value[5]$_DFF_P_/SE` without an access point
-  (DRT-1231), after three different remedies (neighbours' nets rerouted, a site of padding, fill without decaps). The
-  final database is the routed one until this is solved.
-- `make signoff` on run `b3` (after this README's first figures): SIGNOFF FAIL with 23 checks passed, among them
-  rtl, drc, routing, LVS, IR, power, gatesim, mutants and goals. Open: hold (above), one clock pin at 75.8 ps of
-  slew at TT against 60, and slew up to 341.6 ps against 320 on 18 pins at SS. The check `record` fails because
-  `runs/signoff.csv` still holds run `b2`'s figures (setup now +35.6 ps against -97.0, cell area 12,562 against
-  13,240 um2); it was not rewritten with `--record`. Own checks: clock 348.8 ps and 72.4 ps at SS, 237.8 and 50.2 ps
-  at FF on the final database, SLVT 25.94%, the rest passed; scan shift passed (16 chains); hand-off timing check
-  passed.
+- Hold misses of up to 8.6 ps on scan_in port paths in run `b3`. The ECO stage repairs them and the slew misses
+  on the routed database; in run `b3` its detailed route stopped on `requantizers[0].unit/value[5]$_DFF_P_/SE`
+  without an access point (DRT-1231). It now drops the wires of every net on such a pin's cell and routes again,
+  which on `b3`'s routed database went past that pin; the final database is taken from the ECO again.
+- Clock-pin slew 75.8 ps at TT against 60 on `lane_reset/rst_local_n` (run `b3`), a register that the tree builder
+  hung on a branch net: the global-route stage now gives such a register a clock buffer of its own.
+- Slew up to 341.6 ps against 320 on 18 pins at SS and on the requantizers' clock-gate SE pins at FF (run `b3`). The
+  resizer re-estimates nets from their global route (255 ps where the extracted wire gives 334 ps), so the ECO now
+  also splits, by the routed SPEF, the far loads of each net still over the limit.
+- Own checks on run `b3`: clock 348.8 and 72.4 ps at SS, 237.8 and 50.2 ps at FF on the final database, SLVT 25.94%,
+  the rest passed; scan shift passed (16 chains); hand-off timing check passed.
 - Bottom output rows of a frame leave 38 cycles after the last input beat at 3x3; the pipeline gives at least 22 at
   6 lanes in any issue order (Specification, Pipeline).
 - Mutant survivor `commit_rows[4]` stuck at 1: it changes no port; a check on the macro enables catches it but must

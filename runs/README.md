@@ -14,5 +14,4 @@ WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncert
 own repair for the placement rows, and from `signoff run` on the extracted routed block for `b2`. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
 `placed_6lanes.png` is the placement of the 6-lane run with reset stages. The `7bd25d1` row ran from a clean checkout with an
 empty HOME, as CI runs (synthesis 161 s, scan 11 s, floorplan 9 s, grid 49 s, placement 1,618 s at 8 threads).
-`routed_dwc.png` is the routed block of run `b2`. `signoff.csv` holds the figures of the `b2` sign-off run, written by
-`signoff run --record`.
+`routed_dwc.png` is the routed block of run `b2`. `signoff.csv` holds the figures of run `b3`'s sign-off, written by `signoff run --record`.
