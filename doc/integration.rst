@@ -7,9 +7,9 @@ stream on the west edge, sends its output stream from the east edge and is
 clocked from the southwest corner. Its supply pins are M9 straps, which the
 tile's M9 straps overlay.
 
-Entries in angle brackets, such as ``<insertion_ss>``, stand for figures of
-the final run. Figures marked as run ``b2`` come from the routed run ``b2``,
-which is not signed off. The memories have a typical timing view only, so
+Figures name the run that made them. Runs ``b2`` and ``b3`` are routed
+runs that are not signed off; run ``b3``'s figures come from its final
+database with extracted parasitics and from its ``signoff run``. The memories have a typical timing view only, so
 every timing figure through them is an estimate.
 
 Views
@@ -52,9 +52,13 @@ own abstracts do, so routes reach the pins from outside the outline.
 The Liberty views hold one cell, ``dwc``. Their arcs count from the ``clk``
 pin and include the clock tree, whose delay the ``clk`` pin also gives as its
 clock tree path, so a tile that times the block by its Liberty needs no
-latency figure of its own. Mode ``func`` holds ``test_mode`` and ``scan_en``
-at 0, so these two pins, ``scan_clk`` and ``scan_in[15]`` have no arcs, and
-shift timing needs the netlist. ``VDD`` and ``VSS`` appear
+latency figure of its own. The views are written with ideal edges at the
+input pins and without the constraints' driving cell, which the model writer
+would otherwise count into every arc, the ``clk`` pin's too (4.7 ps on the
+clock-to-output arcs at FF of run ``b3``); the tile adds its own drivers.
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, so these two pins,
+``scan_clk`` and ``scan_in[15]`` have no arcs, and shift timing needs the
+netlist. ``VDD`` and ``VSS`` appear
 as plain input pins.
 
 The netlist is read with the kit's cell Liberty of the corner and
@@ -480,14 +484,14 @@ and 80 ps, to balance with the neighbouring engines.
      - Insertion delay
      - Skew
      - Latest sink
-   * - Final, SS
-     - ``<insertion_ss>``
-     - ``<skew_ss>``
-     - ``<latest_sink_ss>``
-   * - Final, FF
-     - ``<insertion_ff>``
-     - ``<skew_ff>``
-     - ``<latest_sink_ff>``
+   * - Run ``b3``, SS
+     - 348.8 ps
+     - 72.4 ps
+     - ``taps/lane_operands[0].column[0].selected[1]$_DFF_P_``
+   * - Run ``b3``, FF
+     - 237.8 ps
+     - 50.2 ps
+     - ``former/read_slot_select[65]$_SDFF_PN0_``
    * - Run ``b2``, SS
      - 447.1 ps
      - 152.6 ps
@@ -497,8 +501,9 @@ and 80 ps, to balance with the neighbouring engines.
      - 110.2 ps
      - ``buffer/g_slot[4].macro/macro/clk``
 
-Run ``b2`` misses the insertion limit at SS and the skew limit at both
-corners, so the tile must allow for its figures until the tree is rebuilt.
+Run ``b2`` missed the insertion limit at SS and the skew limit at both
+corners. Run ``b3``'s tree, with the memories as sinks of the balanced tree,
+meets both limits at both corners, with 1.2 ps to spare on insertion at SS.
 
 Port budgets
 ------------
@@ -546,16 +551,26 @@ that register.
      - Early arrival
      - Late arrival
      - Mean of all registers
-   * - Final, ``func``, SS
-     - ``<reference_ss>``
-     - ``<early_ss>``
-     - ``<late_ss>``
-     - ``<mean_ss>``
-   * - Final, ``func``, FF
-     - ``<reference_ff>``
-     - ``<early_ff>``
-     - ``<late_ff>``
-     - ``<mean_ff>``
+   * - Run ``b3``, ``func``, SS
+     - ``requantizers[0].unit/pixels[17]$_DFF_P_``
+     - 269.07 ps
+     - 312.39 ps
+     - 290.73 ps
+   * - Run ``b3``, ``func``, FF
+     - ``results/storage[782]$_DFF_P_``
+     - 179.19 ps
+     - 207.11 ps
+     - 193.15 ps
+   * - Run ``b3``, ``shift``, SS
+     - ``requantizers[0].unit/pixels[17]$_DFF_P_``
+     - 271.22 ps
+     - 315.47 ps
+     - 293.35 ps
+   * - Run ``b3``, ``shift``, FF
+     - ``results/storage[782]$_DFF_P_``
+     - 180.51 ps
+     - 209.16 ps
+     - 194.84 ps
    * - Run ``b2``, ``func``, SS
      - ``buffer/g_staging[0].g_beat[2].beat_register[4]$_DFF_P_``
      - 303.06 ps
@@ -655,9 +670,12 @@ count as flops of the chain and invert as well. The lengths follow from
    * - Run and chains
      - Flops each
      - What ``scan_out`` returns
-   * - Final, 0 to 15
-     - ``<chain_lengths>``
-     - ``<chain_polarity>``
+   * - Run ``b3``, 0 to 8
+     - 669
+     - Its complement
+   * - Run ``b3``, 9 to 15
+     - 668
+     - The bit shifted in
    * - Run ``b2``, 0 to 13
      - 666
      - The bit shifted in
@@ -713,10 +731,10 @@ with the tile, since the drops add.
      - Worst drop
      - Share of the 3% budget
      - Left for the tile
-   * - Final
-     - ``<ir_drop>``
-     - ``<ir_share>``
-     - ``<ir_left>``
+   * - Run ``b3``
+     - 2.09% (14.7 mV) on ``VSS``, 1.10% (7.73 mV) on ``VDD``
+     - 70%
+     - 0.91% (6.3 mV) from the tile's bumps to the block's M9 pins
    * - Run ``b2``
      - 1.96% (13.7 mV) on ``VSS``, 1.06% (7.45 mV) on ``VDD``
      - 65%
