@@ -396,6 +396,61 @@ the gate and two levels below it. On the routed database of run ``b3``, with
 extracted parasitics, the late latency ran from 276.4 to 348.8 ps at SS and
 from 187.6 to 237.8 ps at FF.
 
+The budget below takes each stage of the latest sink of run ``b3``
+(``taps/lane_operands[0].column[0].selected[1]``) at SS, late as derated,
+with extracted wires: each stage's delay is its cell and the wire it drives.
+The free branches and the memories' drivers are balanced to the same total.
+The wires into the pin and after the mux are short: the delay lies in the
+trunk and in the stages below the root.
+
+.. list-table:: Insertion budget of the deepest branch at SS (run ``b3``)
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Delay (ps)
+     - Arrival (ps)
+   * - Clock pin and its wire
+     - ``clk`` port
+     - 9.6
+     - 9.6
+   * - Clock mux, southwest corner
+     - AO22x2 (SLVT)
+     - 27.8
+     - 37.4
+   * - Trunk to the centre, M6 and M7
+     - two BUFx12f repeaters
+     - 57.0
+     - 94.3
+   * - Root
+     - BUFx16f
+     - 33.3
+     - 127.6
+   * - Distribution to the regions
+     - two levels of BUFx12f
+     - 52.0
+     - 179.7
+   * - Balancing
+     - one BUFx16f delay buffer
+     - 36.5
+     - 216.2
+   * - Leaf buffer of the gates
+     - BUFx8
+     - 43.7
+     - 259.8
+   * - Clock gate, beside its registers
+     - ICGx3 (SLVT)
+     - 29.4
+     - 289.2
+   * - Below the gate
+     - two levels of BUFx16f
+     - 46.0
+     - 335.2
+   * - Wire to the register's clock pin
+     -
+     - 13.6
+     - 348.8
+
 Power grid
 ----------
 
