@@ -40,7 +40,8 @@ repair_design -slew_margin 5 -cap_margin 5
 set_opt_config -disable_buffer_pruning false
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_crit_vt_swap -verbose
 keep_rvt_to_wrappers
-repair_timing -hold -hold_margin 5 -verbose -libraries [get_libs *INVBUF_LVT*]
+# hold with 10 ps of margin, since every net is routed again below
+repair_timing -hold -hold_margin 10 -verbose -libraries [get_libs *INVBUF_LVT*]
 
 # slew misses on the extracted wires
 # The resizer takes a net's wire from its global route once it touches it,
@@ -121,8 +122,7 @@ dict for {net_name misses} $far_nets {
         [llength $loads] [expr {$reach / 2.0 / $um}] $split]
     incr split
 }
-# Cells as routed stay where they are, so only new and resized cells move
-# and only their nets are routed again.
+# Cells as placed stay where they are, so only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -139,49 +139,34 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# new, moved or resized cells lose the wires of their nets, and so do the
-# cells beside them
-# A new cell can take the access points of a neighbour's pins, and the
-# router then stops on that pin (DRT-1231) though its net was not touched.
-proc drop_wires {inst touched_name} {
-    upvar $touched_name touched
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[dict exists $touched [$net getName]]} continue
-        dict set touched [$net getName] $net
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set touched [dict create]
+# every signal net is routed again from its guides
+# An incremental detailed route on the routed database stopped on pins
+# without access points (DRT-1231) in cells that the ECO had not touched,
+# another pin in each attempt (run b3: requantizers[0].unit/value[5]/SE,
+# then former/window[2]/D), and each attempt began again at about 7,000
+# violations. The router therefore starts, as in the route stage, from the
+# guides with no signal wire; the global route is kept, and redone only
+# for the nets of new and resized cells.
 set changed 0
-set reach [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
         [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     incr changed
-    drop_wires $inst touched
-    set box [$inst getBBox]
-    foreach y [list [expr {[$box yMin] - [$box getDY]}] [$box yMin] [$box yMax]] {
-        if {![dict exists $rows $y]} continue
-        foreach entry [dict get $rows $y] {
-            lassign $entry x_min x_max other
-            if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
-            drop_wires $other touched
-        }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
     }
 }
-puts "eco: $changed cells new, moved or resized, [dict size $touched] nets rerouted"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+puts "eco: $changed cells new, moved or resized; wires of $dropped nets dropped"
 
-# fill again, then route the open nets
+# fill again, then route
 set fill {}
 foreach vt $::env(ASAP7_USE_VT) {
     set tag [string map {VT ""} $vt]
@@ -193,18 +178,17 @@ set_placement_padding -global -left 0 -right 0
 filler_placement $fill
 global_connect
 check_placement -verbose
-# A pin left without access stops the router (DRT-1231), on a net that the
-# ECO did not touch: in run b3, requantizers[0].unit/value[5]/SE, whose
-# net the router had ripped up in a region with new cells. The wires of
-# every net on that pin's cell are then dropped too, the fill beside the
-# cell is drawn again without decap cells, whose M1 can stand in the way,
-# and the router runs again, up to five times.
+# Should a pin still be left without access, the fill beside its cell is
+# drawn again without decap cells, whose M1 can stand in the way, and the
+# router runs again, up to three times.
+set reach [$block getDbUnitsPerMicron]
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 \
+        -or_seed 1 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
         error $message
     }
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
@@ -219,12 +203,9 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbInst_destroy $other
         incr cleared
     }
-    set dropped [dict create]
-    drop_wires $inst dropped
     filler_placement [lsearch -all -inline -glob $fill FILLER*]
     global_connect
-    puts "eco: $pin without access, wires of [dict size $dropped] nets of its cell dropped,\
-        $cleared fill cells beside it drawn again without decaps"
+    puts "eco: $pin without access, $cleared fill cells beside its cell drawn again without decaps"
 }
 
 puts "eco: after"
