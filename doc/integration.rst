@@ -7,9 +7,10 @@ stream on the west edge, sends its output stream from the east edge and is
 clocked from the southwest corner. Its supply pins are M9 straps, which the
 tile's M9 straps overlay.
 
-Figures name the run that made them. Runs ``b2`` and ``b3`` are routed
-runs that are not signed off; run ``b3``'s figures come from its final
-database with extracted parasitics and from its ``signoff run``. The memories have a typical timing view only, so
+Figures name the run that made them. Run ``b4`` is the signed-off run of
+release 1.0; runs ``b2`` and ``b3`` are earlier routed runs that are not
+signed off. Each run's figures come from its final database with
+extracted parasitics and from its ``signoff run``. The memories have a typical timing view only, so
 every timing figure through them is an estimate.
 
 Views
@@ -73,7 +74,33 @@ gates' clock arcs. With the stock files OpenSTA leaves every register behind
 a gate whose enable is held at 1 untimed, and in mode ``shift`` of run ``b2``
 it timed 1,435 of 22,303 endpoints. ``make handoff-check`` reads the views in
 exactly this way in a fresh ``sta`` session for each mode and corner. In run
-``b2`` every endpoint agreed with sign-off within 0.005 ps:
+``b4`` every endpoint agreed with sign-off within 0.005 ps:
+
+.. list-table:: Stand-alone timing of run ``b4`` against sign-off
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup worst
+     - Hold worst
+     - Failing endpoints
+   * - ``func`` SS
+     - 36.14 ps
+     - 29.95 ps
+     - 0
+   * - ``func`` FF
+     - 264.87 ps
+     - 7.77 ps
+     - 0
+   * - ``shift`` SS
+     - 7,366.95 ps
+     - 29.95 ps
+     - 0
+   * - ``shift`` FF
+     - 7,632.65 ps
+     - 7.04 ps (sign-off 7.03 ps)
+     - 0
+
+Run ``b2``, which was not signed off, agreed as closely:
 
 .. list-table:: Stand-alone timing of run ``b2`` against sign-off
    :header-rows: 1
@@ -484,6 +511,14 @@ and 80 ps, to balance with the neighbouring engines.
      - Insertion delay
      - Skew
      - Latest sink
+   * - Run ``b4``, SS
+     - 347.1 ps
+     - 63.8 ps
+     - ``taps/lane_operands[0].column[0].selected[1]$_DFF_P_``
+   * - Run ``b4``, FF
+     - 238.2 ps
+     - 52.0 ps
+     - ``former/read_slot_select[65]$_SDFF_PN0_``
    * - Run ``b3``, SS
      - 348.8 ps
      - 72.4 ps
@@ -503,7 +538,8 @@ and 80 ps, to balance with the neighbouring engines.
 
 Run ``b2`` missed the insertion limit at SS and the skew limit at both
 corners. Run ``b3``'s tree, with the memories as sinks of the balanced tree,
-meets both limits at both corners, with 1.2 ps to spare on insertion at SS.
+meets both limits at both corners, with 1.2 ps to spare on insertion at SS,
+and run ``b4``'s with 2.9 ps. The tile should balance to run ``b4``'s figures.
 
 Port budgets
 ------------
@@ -551,6 +587,26 @@ that register.
      - Early arrival
      - Late arrival
      - Mean of all registers
+   * - Run ``b4``, ``func``, SS
+     - ``output_stream/queue[31]$_DFF_P_``
+     - 268.14 ps
+     - 312.03 ps
+     - 290.09 ps
+   * - Run ``b4``, ``func``, FF
+     - ``taps/operands[109]$_DFF_P_``
+     - 178.54 ps
+     - 206.43 ps
+     - 192.48 ps
+   * - Run ``b4``, ``shift``, SS
+     - ``output_stream/queue[31]$_DFF_P_``
+     - 270.40 ps
+     - 315.24 ps
+     - 292.83 ps
+   * - Run ``b4``, ``shift``, FF
+     - ``taps/operands[109]$_DFF_P_``
+     - 179.91 ps
+     - 208.53 ps
+     - 194.22 ps
    * - Run ``b3``, ``func``, SS
      - ``requantizers[0].unit/pixels[17]$_DFF_P_``
      - 269.07 ps
@@ -670,6 +726,12 @@ count as flops of the chain and invert as well. The lengths follow from
    * - Run and chains
      - Flops each
      - What ``scan_out`` returns
+   * - Run ``b4``, 0 to 8
+     - 669
+     - Its complement
+   * - Run ``b4``, 9 to 15
+     - 668
+     - The bit shifted in
    * - Run ``b3``, 0 to 8
      - 669
      - Its complement
@@ -731,6 +793,10 @@ with the tile, since the drops add.
      - Worst drop
      - Share of the 3% budget
      - Left for the tile
+   * - Run ``b4``
+     - 2.08% (14.6 mV) on ``VSS``, 1.10% (7.73 mV) on ``VDD``
+     - 69%
+     - 0.92% (6.4 mV) from the tile's bumps to the block's M9 pins
    * - Run ``b3``
      - 2.09% (14.7 mV) on ``VSS``, 1.10% (7.73 mV) on ``VDD``
      - 70%

@@ -394,7 +394,8 @@ branch, a register behind a clock gate, passes 11 stages: the mux, two trunk
 repeaters, the root, two levels to the gates' leaf buffers, the leaf buffer,
 the gate and two levels below it. On the routed database of run ``b3``, with
 extracted parasitics, the late latency ran from 276.4 to 348.8 ps at SS and
-from 187.6 to 237.8 ps at FF.
+from 187.6 to 237.8 ps at FF; on that of run ``b4`` (release 1.0), from 283.3
+to 347.1 ps at SS and from 186.2 to 238.2 ps at FF.
 
 The budget below takes each stage of the latest sink of run ``b3``
 (``taps/lane_operands[0].column[0].selected[1]``) at SS, late as derated,
