@@ -533,20 +533,23 @@ IR drop
 Static IR drop is analysed at sign-off with 3 mW in each SRAM and the M9
 pin shapes as ideal supplies. The limit is 3% of the supply on each rail.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop of run ``b4`` (release 1.0)
    :header-rows: 1
 
    * - Rail
      - Drop (%)
      - Drop (mV)
+     - Worst point
      - Limit (%)
    * - VDD
-     - see run
-     - see run
+     - 1.10
+     - 7.73
+     - ``clkbuf_0_taps/select_row[3].row_clk`` (156.4, 55.4 um)
      - 3
    * - VSS
-     - see run
-     - see run
+     - 2.08
+     - 14.6
+     - ``clkbuf_3_2__f_coefficients/word_clk`` (120.9, 19.4 um)
      - 3
 
 RTL freeze
