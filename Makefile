@@ -28,6 +28,10 @@ scan-shift: $(DWC_DIR)/final.odb
 signoff: final views timing handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full || failed="$$failed signoff"; \
+	echo "== acceptance: window latency as the testbench measured it"; \
+	cat build/signoff/full/bench/run.test=*.log | grep -E '^latency' | sort -u | grep . || failed="$$failed latency"; \
+	echo "== acceptance: line-buffer read and timing of each mode and corner"; \
+	cat $(DWC_DIR)/reports/timing.txt || failed="$$failed line-buffer"; \
 	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
