@@ -109,7 +109,7 @@ as signed off. The constraints source `/opt/signoff/sdc.tcl` for the mean clock 
 | `make handoff` | GDS, LEF, Liberty for both corners, netlist, SPEF and SDC in `build/handoff/` |
 | `make own-checks` | The project's own checks on the databases in `build/dwc/` |
 | `make scan-shift` | The scan shift simulation on the routed netlist |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run`, the own checks and the scan shift |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run`, the acceptance figures (window latencies, line-buffer read), the hand-off check, the own checks and the scan shift |
 | `make ci` | The CI sequence, as `.ci/run` calls it |
 
 The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation,
