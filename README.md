@@ -47,7 +47,7 @@ come from `signoff run` on the extracted routed block; `make timing` reads the s
 | Utilization at the floorplan | 54% | 53.52% (frozen die 236.736 x 157.824 um) | own check |
 | Routing | no violation | 0 router violations after the route and the ECO; drc check passed | `signoff run` |
 | Withdrawn memory shape | in no view | no `fakeram_256x128` in the 11 hand-off files | own check |
-| CI | about 20 minutes | 1,847 s on commit `6843dda` from a clean clone with an empty HOME | `.ci/run` |
+| CI | about 20 minutes | 2,819 s on commit `888b47e` (placement 2,414 s), 1,847 s on `6843dda`, each from a clean clone with an empty HOME; passed | `.ci/run` |
 
 ## Status
 
@@ -69,7 +69,7 @@ Open:
   which meet it (18 cycles).
 - Mutant survivor `commit_rows[4]` stuck at 1: it changes no port; a check on the macro enables catches it but must
   reach inside the design, which the testbench may not do.
-- CI takes about 31 minutes, over its aim of 20: placement's two timing passes take 91% of placement, and their
+- CI takes 31 to 47 minutes (placement time varies with the machine's load), over its aim of 20: placement's two timing passes take 91% of placement, and their
   single-core buffer sweeps 72% (`runs/placement_time.rst`); they set the placement, so they stay.
 - The insertion delay at SS has 2.9 ps to spare against 350 ps.
 - The hand-off Liberty has no arcs for `test_mode`, `scan_en`, `scan_clk` or `scan_in[15]`; shift timing needs the
