@@ -371,11 +371,14 @@ only clock in operation, so the reset of that domain is the whole reset.
 Throughput and latency
 ----------------------
 
-With eight channels of each kernel size, 32 channels in all, and ``L`` lanes
-(``L`` is 8), an output pixel of all channels takes ``152/L`` cycles of lane
-work, and at most 10% more is allowed over back-to-back frames of 16 rows
-(21 cycles at 8 lanes). The input port takes at most one beat every two cycles
-while it writes the line buffer.
+With eight channels of each kernel size, 32 channels in all, and ``L`` lanes,
+an output pixel of all channels takes ``152/L`` cycles of lane work, and at
+most 10% more is allowed over back-to-back frames of 16 rows. The block is
+built with ``L`` = 6: a 64-pixel row is eleven lane groups of six pixels, so
+lane work takes 26.1 cycles an output pixel (1,672 cycles a row step, 1.031 of
+``152/6``), and the limit of 1.10 allows 27.9. The plan's figure of 8 lanes
+would give 19 cycles, with 21 allowed. The input port takes at most one beat
+every two cycles while it writes the line buffer.
 
 The input beat that completes an output beat's windows reaches that output
 beat in at most 20 cycles, with the output always ready and no other work
