@@ -69,7 +69,8 @@ route: $(DWC_DIR)/route.odb
 eco: $(DWC_DIR)/eco.odb
 timing: $(DWC_DIR)/reports/timing.txt
 final: $(DWC_DIR)/final.odb $(DWC_DIR)/final.gds
-views: $(DWC_DIR)/dwc_slow.lib $(DWC_DIR)/dwc_fast.lib $(DWC_DIR)/final.gds
+views: $(DWC_DIR)/dwc_slow.lib $(DWC_DIR)/dwc_fast.lib $(DWC_DIR)/dwc_shift_slow.lib $(DWC_DIR)/dwc_shift_fast.lib \
+	$(DWC_DIR)/final.gds
 gds: $(DWC_DIR)/final.gds
 
 # platform copy
@@ -219,11 +220,6 @@ $(DWC_DIR)/reports/timing_%.txt: $(DWC_DIR)/final.odb $(FLOW_SCRIPTS)/timing.tcl
 $(DWC_DIR)/reports/timing.txt: $(foreach run,$(TIMING_RUNS),$(DWC_DIR)/reports/timing_$(run).txt)
 	cat $^ > $@
 	cat $@
-
-# Liberty views, one corner a session
-$(DWC_DIR)/dwc_%.lib: $(DWC_DIR)/final.odb $(FLOW_SCRIPTS)/liberty.tcl $(FLOW_ROOT)/constraints/func.sdc
-	$(FLOW_ENV) ROOT=$(FLOW_ROOT) VIEW_CORNER=$* $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/liberty.tcl \
-		> $(FLOW_LOGS)/liberty_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/liberty_$*.log; exit 1; }
 
 # congestion picture of the global route, which needs a display
 # (xvfb-run) for the GUI to fill its heat map

@@ -13,8 +13,17 @@ HANDOFF_CORNERS = slow fast
 HANDOFF_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 HANDOFF_STA = sta -no_init -no_splash -exit -threads 2
 
+# Liberty views: dwc_CORNER.lib for mode func, dwc_shift_CORNER.lib for
+# test mode, each with an early copy (_min) for min analysis
+LIBERTY_VIEWS = $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS))
+view_name = $(if $(filter func,$(1)),$(2),$(1)_$(2))
+# ports that a mode's view leaves free, against its constraints
+VIEW_FREE_func =
+VIEW_FREE_shift = scan_en
+
 HANDOFF_VIEWS = dwc.gds dwc.lef dwc.v \
-	$(foreach corner,$(HANDOFF_CORNERS),dwc_$(corner).lib dwc_$(corner).spef) \
+	$(foreach view,$(LIBERTY_VIEWS),dwc_$(view).lib dwc_$(view)_min.lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),dwc_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),dwc_$(mode)_$(corner).sdc))
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
@@ -43,6 +52,18 @@ HANDOFF_LIBS = $(call handoff_libs,SS) $(call handoff_libs,FF)
 $(HANDOFF_WORK)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	grep -v 'when : "(ENA) + (!ENA \* SE)";' $< > $@
+
+# Liberty views, one mode and corner a session
+define liberty_rule
+$(DWC_DIR)/dwc_$(1).lib $(DWC_DIR)/dwc_$(1)_min.lib &: $(DWC_DIR)/final.odb $(FLOW_SCRIPTS)/liberty.tcl \
+		$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
+		$(call handoff_libs,$(call corner_tag,$(lastword $(subst _, ,$(1)))))
+	$(FLOW_ENV) ROOT=$(FLOW_ROOT) VIEW_NAME=$(1) VIEW_SEQ_DIR=$(HANDOFF_WORK)/lib $(FLOW_OPENROAD) \
+		$(FLOW_SCRIPTS)/liberty.tcl > $(FLOW_LOGS)/liberty_$(1).log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/liberty_$(1).log; exit 1; }
+	@grep '^liberty:' $(FLOW_LOGS)/liberty_$(1).log
+endef
+$(foreach view,$(LIBERTY_VIEWS),$(eval $(call liberty_rule,$(view))))
 
 # layout, netlist, Liberty and parasitics as the final stage wrote them
 $(HANDOFF_DIR)/dwc.gds: $(DWC_DIR)/final.gds
@@ -83,8 +104,16 @@ $(HANDOFF_DIR)/dwc_%.sdc: $(DWC_DIR)/final.odb $(HANDOFF_SCRIPTS)/resolve_sdc.tc
 # netlist and parasitics, must time every endpoint as sign-off did.
 # HANDOFF_BAD=1 gives it the committed constraints with the port budgets
 # counted from the clock edge at the port instead.
+# The Liberty views, each in a design of one instance with the same
+# constraints, must then give every port the slack that the netlist gave,
+# and every output the slack of sign-off, within 5 ps: the views take ideal
+# edges at the clock and data pins, where sign-off's port drivers add up to
+# 4.7 ps. HANDOFF_BAD_VIEW=1 gives it views with 20 ps more setup at
+# in_tvalid.
 HANDOFF_TOLERANCE_PS = 0.1
+VIEW_TOLERANCE_PS = 5
 HANDOFF_BAD ?=
+HANDOFF_BAD_VIEW ?=
 handoff-check: $(HANDOFF_LIBS)
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/bad; \
 	failed=""; \
@@ -99,14 +128,37 @@ handoff-check: $(HANDOFF_LIBS)
 					$(FLOW_ROOT)/constraints/$$mode.sdc > $$sdc; \
 			fi; \
 			if [ $$corner = slow ]; then libs="$(call handoff_libs,SS)"; tag=SS; else libs="$(call handoff_libs,FF)"; tag=FF; fi; \
+			if [ $$mode = func ]; then view=$$corner; free="$(VIEW_FREE_func)"; \
+			else view=$${mode}_$$corner; free="$(VIEW_FREE_shift)"; fi; \
+			rm -f $(HANDOFF_WORK)/ports_$$name.txt; \
 			CHECK_LIBS="$$libs" CHECK_NETLIST=$(HANDOFF_DIR)/dwc.v CHECK_SPEF=$(HANDOFF_DIR)/dwc_$$corner.spef \
 				CHECK_SDC=$$sdc CHECK_REFERENCE=$(HANDOFF_SIGNOFF)/timing/$$mode/$$tag/sta.tsv \
-				CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+				CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) CHECK_PORTS=$(HANDOFF_WORK)/ports_$$name.txt \
+				CHECK_FREE="$$free" \
 				$(HANDOFF_STA) $(HANDOFF_SCRIPTS)/check_timing.tcl > $(HANDOFF_WORK)/logs/check_$$name.log 2>&1; \
 			status=$$?; \
 			grep -E '^(timing:|miss:|TIMING (PASS|FAIL))' $(HANDOFF_WORK)/logs/check_$$name.log; \
 			if [ $$status -ne 0 ] || ! grep -qx 'TIMING PASS' $(HANDOFF_WORK)/logs/check_$$name.log; then \
 				failed="$$failed $$name"; \
+			fi; \
+			late=$(HANDOFF_DIR)/dwc_$$view.lib; early=$(HANDOFF_DIR)/dwc_$${view}_min.lib; \
+			if [ -n "$(HANDOFF_BAD_VIEW)" ]; then \
+				late=$(HANDOFF_WORK)/bad/dwc_$$view.lib; \
+				awk '/pin\("in_tvalid"\)/ {pin = 1} pin && /setup_rising/ {setup = 1} \
+					setup && /values\(/ && !done {match($$0, /"[^"]*"/); \
+					value = substr($$0, RSTART + 1, RLENGTH - 2) + 20; \
+					sub(/"[^"]*"/, "\"" value "\""); done = 1} {print}' \
+					$(HANDOFF_DIR)/dwc_$$view.lib > $$late; \
+			fi; \
+			CHECK_LIBS="$$libs" CHECK_VIEW=$$late CHECK_VIEW_MIN=$$early CHECK_NETLIST=$(HANDOFF_DIR)/dwc.v \
+				CHECK_SDC=$$sdc CHECK_PORTS=$(HANDOFF_WORK)/ports_$$name.txt CHECK_FREE="$$free" \
+				CHECK_REFERENCE=$(HANDOFF_SIGNOFF)/timing/$$mode/$$tag/sta.tsv CHECK_WORK=$(HANDOFF_WORK) \
+				CHECK_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+				$(HANDOFF_STA) $(HANDOFF_SCRIPTS)/check_view.tcl > $(HANDOFF_WORK)/logs/view_$$name.log 2>&1; \
+			status=$$?; \
+			grep -E '^(timing:|miss:|VIEW (PASS|FAIL))' $(HANDOFF_WORK)/logs/view_$$name.log; \
+			if [ $$status -ne 0 ] || ! grep -qx 'VIEW PASS' $(HANDOFF_WORK)/logs/view_$$name.log; then \
+				failed="$$failed view_$$name"; \
 			fi; \
 		done; \
 	done; \

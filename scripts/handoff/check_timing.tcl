@@ -1,14 +1,4 @@
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc miss {message} {
-    lappend ::misses $message
-    puts "miss: $message"
-}
+source [file join [file dirname [info script]] common.tcl]
 
 proc plain {name} {
     string map {\\ {}} $name
@@ -127,6 +117,21 @@ if {[catch {
         if {$apart > 5} {
             miss "$word: $apart endpoints apart in all"
         }
+    }
+
+    # port slacks for the check of the Liberty views, with the ports that
+    # the views leave free
+    if {[info exists ::env(CHECK_PORTS)] && $::env(CHECK_PORTS) ne ""} {
+        foreach port [expr {[info exists ::env(CHECK_FREE)] ? $::env(CHECK_FREE) : ""}] {
+            unset_case_analysis [get_ports $port]
+        }
+        set handle [open $::env(CHECK_PORTS) w]
+        foreach port [get_ports *] {
+            puts $handle [list [get_full_name $port] [get_property $port direction] \
+                [get_property $port slack_max] [get_property $port slack_min]]
+        }
+        close $handle
+        puts "timing: port slacks written to $::env(CHECK_PORTS)"
     }
 } message]} {
     puts "timing: could not run: $message"

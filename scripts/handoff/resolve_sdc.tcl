@@ -50,6 +50,15 @@ proc delay_line {indent command flags budget clock rest reference} {
     return "$indent$command -clock $clock [join $flags] [format %.2f $value] $rest"
 }
 
+# Comments about the flow's session, where both modes are read together,
+# are replaced by what holds in a stand-alone session of one mode. Any other
+# comment that names the flow stops the script.
+set flow_notes {
+    "# The flow reads both modes in one session, with test_mode and scan_en\n# left free, so that it repairs functional and shift paths together.\n" ""
+    "# Every delay is added, so that in the flow's session the ports keep their\n# functional budgets as well.\n" "# scan_clk is the only clock of this mode, so -add_delay gives each port\n# one budget a side.\n"
+}
+set text [string map $flow_notes $text]
+
 # stand-alone copy
 set lines {}
 set block ""
@@ -106,6 +115,9 @@ foreach line [split [string trimright $text] \n] {
 }
 
 set output [join $lines \n]
+if {[regexp -line {^\s*#.*\mflow} $output line]} {
+    error "comment about the flow left in the stand-alone constraints: $line"
+}
 foreach word {at_mean_arrival mean_clock_arrival reference_pin sdc.tcl ::} {
     if {[string first $word $output] >= 0} {
         error "$word is left in the stand-alone constraints"
@@ -117,7 +129,12 @@ foreach variable [dict keys $references] {
     }
 }
 set handle [open $::env(HANDOFF_OUT) w]
+set mode_line [dict get {
+    func.sdc "# Functional mode: clk is the clock, test_mode and scan_en are held at 0."
+    shift.sdc "# Shift mode: scan_clk is the clock, test_mode and scan_en are held at 1."
+} [file tail $source]]
 puts $handle "# [file tail $source] with its clock arrivals resolved at the $::env(HANDOFF_CORNER) corner"
+puts $handle $mode_line
 puts $handle $output
 close $handle
 puts "written $::env(HANDOFF_OUT)"
