@@ -8,7 +8,7 @@ clocked from the southwest corner. Its supply pins are M9 straps, which the
 tile's M9 straps overlay.
 
 Figures name the run that made them. Run ``b4`` is the signed-off run of
-release 1.0; runs ``b2`` and ``b3`` are earlier routed runs that are not
+release 1.0, and run ``b4v`` its views written again for release 1.0.1; runs ``b2`` and ``b3`` are earlier routed runs that are not
 signed off. Each run's figures come from its final database with
 extracted parasitics and from its ``signoff run``. The memories have a typical timing view only, so
 every timing figure through them is an estimate.
@@ -19,27 +19,62 @@ Views
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 database, and ends with the check that no file there names the withdrawn
 ``fakeram_256x128``. ``make handoff-check`` then times the block from the
-hand-off files alone and compares every endpoint with the sign-off run (see
-Reading the views).
+hand-off files alone and compares every endpoint with the sign-off run, and
+every port of each Liberty view with the netlist's timing and with sign-off
+(see Reading the views).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 14 10 42
 
    * - File
+     - Mode
+     - Corner
      - Contents
    * - ``dwc.gds``
+     - all
+     - all
      - Layout, with the ten memories as empty cells named ``fakeram_256x64``
    * - ``dwc.lef``
+     - all
+     - all
      - Abstract: size, signal pins on M4 and M5, supply pins on M9, obstructions over the whole outline on M1 to M8
-   * - ``dwc_slow.lib``, ``dwc_fast.lib``
-     - Timing model of mode ``func`` at SS (0.63 V, 100 C) and at FF, each written in a session of its own
    * - ``dwc.v``
+     - all
+     - all
      - Netlist with the scan chains, without fill, tap and decap cells
    * - ``dwc_slow.spef``, ``dwc_fast.spef``
-     - Parasitics for each corner. ASAP7 has one extraction rule set, so the two are equal
-   * - ``dwc_func_slow.sdc``, ``dwc_func_fast.sdc``, ``dwc_shift_slow.sdc``, ``dwc_shift_fast.sdc``
-     - Constraints of each mode at each corner, with the clock arrivals of the port budgets written as numbers
+     - all
+     - SS, FF
+     - Parasitics. ASAP7 has one extraction rule set, so the two are equal
+   * - ``dwc_slow.lib``, ``dwc_fast.lib``
+     - ``func``
+     - SS, FF
+     - Timing model for max analysis: setup and hold checks, latest clock-to-output delays
+   * - ``dwc_slow_min.lib``, ``dwc_fast_min.lib``
+     - ``func``
+     - SS, FF
+     - The same model with the earliest clock-to-output delays, for min analysis
+   * - ``dwc_shift_slow.lib``, ``dwc_shift_fast.lib``
+     - test (``test_mode`` 1)
+     - SS, FF
+     - Timing model for max analysis, clocked by ``scan_clk``, with ``scan_en`` free
+   * - ``dwc_shift_slow_min.lib``, ``dwc_shift_fast_min.lib``
+     - test (``test_mode`` 1)
+     - SS, FF
+     - The same model with the earliest clock-to-output delays, for min analysis
+   * - ``dwc_func_slow.sdc``, ``dwc_func_fast.sdc``
+     - ``func``
+     - SS, FF
+     - Constraints, with the clock arrivals of the port budgets written as numbers
+   * - ``dwc_shift_slow.sdc``, ``dwc_shift_fast.sdc``
+     - ``shift``
+     - SS, FF
+     - Constraints, likewise
+
+SS is 0.63 V and 100 C. Each Liberty view is written in an OpenROAD session
+of its own mode and corner, since with both corners loaded the fast view
+takes the slow corner's clock-to-output delays.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -50,17 +85,67 @@ memory layout under the same name. The LEF is read after the kit's technology
 and cell LEFs. Its obstructions cover the pin shapes as well, as OpenROAD's
 own abstracts do, so routes reach the pins from outside the outline.
 
-The Liberty views hold one cell, ``dwc``. Their arcs count from the ``clk``
-pin and include the clock tree, whose delay the ``clk`` pin also gives as its
-clock tree path, so a tile that times the block by its Liberty needs no
-latency figure of its own. The views are written with ideal edges at the
-input pins and without the constraints' driving cell, which the model writer
-would otherwise count into every arc, the ``clk`` pin's too (4.7 ps on the
-clock-to-output arcs at FF of run ``b3``); the tile adds its own drivers.
-Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, so these two pins,
-``scan_clk`` and ``scan_in[15]`` have no arcs, and shift timing needs the
-netlist. ``VDD`` and ``VSS`` appear
-as plain input pins.
+The Liberty views hold one cell, ``dwc``. Their arcs count from the clock
+pin and include the clock tree, whose delay the clock pin also gives as its
+clock tree path (without derates), so a tile that times the block by its
+Liberty needs no latency figure of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - ``test_mode``
+     - ``scan_en``
+     - Clock pin
+     - Pins without arcs
+   * - ``dwc_slow``, ``dwc_fast`` and their ``_min`` copies
+     - 0
+     - 0
+     - ``clk``
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[15]``
+   * - ``dwc_shift_slow``, ``dwc_shift_fast`` and their ``_min`` copies
+     - 1
+     - free
+     - ``scan_clk``
+     - ``clk``, ``test_mode``
+
+``test_mode`` is a static pin and must be tied as the table gives while a
+view is in use. The test-mode views leave ``scan_en`` free, so they hold its
+setup and hold against ``scan_clk`` (2.11 ns of setup at SS in run ``b4``,
+through the buffer tree to every scan flop) besides the arcs of shift, where
+``scan_en`` is 1. With ``scan_en`` at 0 they also time capture at
+``scan_clk``, which no sign-off mode does.
+
+Each port arc is set from the block's own timing, with its 5% derates (10% on
+the memories), so the tile must give the ``dwc`` instance derates of 1.0
+(``set_timing_derate -early 1.0`` and ``-late 1.0``, ``-cell_delay``, on the
+instance). The model writer of OpenROAD leaves the derates out of every arc,
+keeps false paths to the outputs and uses one clock-to-output table for min
+and max analysis, so its arcs are only the frame that ``flow/scripts/liberty.tcl``
+fills: each setup and hold value and each clock-to-output delay at every load
+of the table is timed again on the full netlist with zero port delays and no
+uncertainty. The ``_min`` copy carries the earliest clock-to-output delays and
+is read for min analysis (``read_liberty -min`` in OpenSTA), the plain view
+for max analysis. Uncertainty, port budgets and the tile's drivers come from
+the tile.
+
+The views take ideal edges at every input pin and are written without the
+constraints' driving cell, which the model writer would otherwise count into
+every arc, the clock pin's too (4.7 ps on the clock-to-output arcs at FF of
+run ``b3``). Sign-off's ``BUFx2`` drivers slow the first stage of each input
+path, the clock's as well, so a tile that drives the pins with the same cell
+reads each port within 5 ps of sign-off. In run ``b4`` the largest difference
+was 4.72 ps at SS and 2.19 ps at FF (``func``), 4.27 and 2.03 ps (test mode),
+optimistic on setup and pessimistic on hold at the outputs.
+
+The views of release 1.0 were the model writer's own arcs. Read with the
+tile's 5% derates on the instance and compared port by port with run
+``b4``'s netlist at SS (``func``), in the same way as the check, they gave
+``in_tdata`` setup 20.5 to 25.2 ps optimistic, output hold 11.7 to 20.4 ps
+optimistic, ``in_tready`` hold 174 ps optimistic, and ``out_tvalid`` and
+``cfg_error`` 347 to 402 ps off, because the writer kept the false path from
+the reset synchronizer. A tile timed with those views must be timed again
+with the views of release 1.0.1.
 
 The netlist is read with the kit's cell Liberty of the corner and
 ``fakeram_256x64.lib``, linked as ``dwc``, and annotated with the SPEF of the
@@ -710,7 +795,8 @@ Test
 Every flop but the two stages of ``reset_sync`` is a scan flop, and every
 clock gate takes its test enable from ``scan_en``. No capture mode is
 constrained. With ``test_mode`` at 1 and ``scan_en`` at 0 every flop captures
-on ``scan_clk``, but no sign-off mode times that setting.
+on ``scan_clk``. No sign-off mode times that setting, but the test-mode
+Liberty views include it (see Views).
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, with both ends by
 the scan pins at the west end of the south edge. The Specification, section

@@ -13,16 +13,32 @@ window former and tap select (green) between the memory rows; lanes (orange); FI
 (teal); control and clock (grey). The routed layout is `runs/routed_b4.png` and the congestion of its global route
 `runs/congestion_b4.png`.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is commit `9e79216` (tag `v1.0`), backed by run `b4`: `make signoff` on a clean clone of that commit with
 an empty `build/`, 11,980 s at 8 threads, which ended in `SIGNOFF PASS dwc: 28 passed` (not applicable: lock,
 frozen, antenna, rebuilt, levels, faults) and `make signoff: failed: none` (hand-off views and their timing check,
-own checks, scan shift). The clone lay outside this checkout's parent folder, so its `lock` check compared nothing;
-`signoff lock` in this checkout prints `LOCK PASS`. `signoff run --release` on the same build, run once (2,208 s): `SIGNOFF PASS dwc: 28 passed`, with the same six
-not applicable, and nothing open.
-The run's record is `runs/release_1.0.rst`. Its figures below equal those of this README's earlier run `b3` within the
-record check's 2%, apart from hold, clock-pin slew and pin slew, which run `b4` repairs.
+own checks, scan shift). A clean checkout of `f692675`, with the locked files beside it, repeated that build once
+(run `b4r`, 11,326 s): `SIGNOFF PASS dwc: 29 passed`, `lock` among them, and every figure of the table below the same
+to the printed digit. `signoff run --release` on `b4`'s build, run once (2,208 s): `SIGNOFF PASS`, nothing open.
+The record is `runs/release_1.0.rst`.
+
+Release 1.0.1 (tag `v1.0.1`) corrects the hand-off of release 1.0 on the same routed database. Its flow changes are
+in commit `f6c509f`, backed by run `b4v`: `make handoff` and `make handoff-check` on run `b4`'s final database.
+
+- The Liberty views of release 1.0 were the model writer's own arcs, which leave out the derates, keep the false
+  path to `out_tvalid` and `cfg_error` and give min analysis the latest output path: up to 25 ps optimistic on input
+  setup, 20 ps on output hold, 174 ps on `in_tready` hold. Each port arc is now set from the block's own timing;
+  the plain views have the latest clock-to-output delays and the `_min` copies the earliest, and the tile sets the
+  instance's derates to 1.0 (`doc/integration.rst`, Views).
+- Test mode has views of its own, `dwc_shift_slow.lib` and `dwc_shift_fast.lib` (and `_min`), with `scan_clk`,
+  `scan_in`, `scan_en` and `scan_out` arcs.
+- `make handoff-check` compares every port of each view with the netlist's timing and every output with sign-off,
+  within 5 ps: largest 4.72 ps (run `b4v`).
+- The stand-alone SDCs describe their own mode; `runs/signoff.csv` holds run `b4`'s figures (`signoff run
+  --record`, `SIGNOFF PASS`, `lock` passed).
+
+The record is `runs/release_1.0.1.rst`.
 
 ## Targets and results
 
@@ -46,14 +62,16 @@ come from `signoff run` on the extracted routed block; `make timing` reads the s
 | Hold buffers | none | 2,542 after the tree, 23 at global route, 47 in the ECO | stage logs |
 | Utilization at the floorplan | 54% | 53.52% (frozen die 236.736 x 157.824 um) | own check |
 | Routing | no violation | 0 router violations after the route and the ECO; drc check passed | `signoff run` |
-| Withdrawn memory shape | in no view | no `fakeram_256x128` in the 11 hand-off files | own check |
+| Liberty views against the netlist and sign-off | each port within 5 ps | 4.72 ps at SS, 2.19 ps at FF (func); 4.27 and 2.03 ps (test mode) | `make handoff-check`, run `b4v` |
+| Withdrawn memory shape | in no view | no `fakeram_256x128` in the 17 hand-off files (run `b4v`; 11 in `b4`) | own check |
 | CI | about 20 minutes | 2,819 s on commit `888b47e` (placement 2,414 s), 1,847 s on `6843dda`, each from a clean clone with an empty HOME; passed | `.ci/run` |
 
 ## Status
 
 Closed: the closure of every sign-off miss (timing correlation, clock tree, setup, hold and the ECO stage in the
 chain, electrical, DRC), the hand-off views with their timing check, the acceptance figures of one `make signoff`
-run, the integration notes, and release 1.0.
+run, the integration notes, release 1.0, and release 1.0.1 (Liberty views set from the block's timing, test-mode
+views, their check, the record of run `b4`).
 
 The ECO stage reads the routed SPEF, repairs slew, setup and hold (10 ps of hold margin), splits by the routed SPEF
 the far loads of any net still over the slew limit (the resizer re-estimates a net from its global route, which read
@@ -72,9 +90,10 @@ Open:
 - CI takes 31 to 47 minutes (placement time varies with the machine's load), over its aim of 20: placement's two timing passes take 91% of placement, and their
   single-core buffer sweeps 72% (`runs/placement_time.rst`); they set the placement, so they stay.
 - The insertion delay at SS has 2.9 ps to spare against 350 ps.
-- The hand-off Liberty has no arcs for `test_mode`, `scan_en`, `scan_clk` or `scan_in[15]`; shift timing needs the
-  netlist and the shift SDCs.
-- `runs/signoff.csv` holds run `b3`'s figures; run `b4`'s lie within 2% of them, so it was not recorded again.
+- A stage's content stamp holds its inputs' paths as well as their content, so a build folder used from a checkout
+  at another path is built again from synthesis.
+- The Liberty views take ideal edges at their pins, so they read a port up to 4.7 ps apart from sign-off (run `b4v`),
+  optimistic on setup; `test_mode` has no arcs in any view, since each view ties it.
 
 ## Layout of the repository
 
@@ -106,7 +125,7 @@ as signed off. The constraints source `/opt/signoff/sdc.tcl` for the mean clock 
 | `make place` | Platform copy, synthesis, scan swap, floorplan, power grid and global placement in `build/dwc/` |
 | `make place-check` | Floorplan and scan targets on the placed database, and `signoff run --early` on it |
 | `make final` | Clock tree, stitching, repair, global and detailed routing, ECO, final database and GDS |
-| `make handoff` | GDS, LEF, Liberty for both corners, netlist, SPEF and SDC in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty of each mode and corner (max and min), netlist, SPEF and SDC in `build/handoff/` |
 | `make own-checks` | The project's own checks on the databases in `build/dwc/` |
 | `make scan-shift` | The scan shift simulation on the routed netlist |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run`, the acceptance figures (window latencies, line-buffer read), the hand-off check, the own checks and the scan shift |

@@ -12,9 +12,11 @@
 | ECO trials on `b3`'s routed database | flow of `9a053d0` and `9e79216` | ECO: incremental route stopped on DRT-1231 twice; routing from the guides reached 2 violations before it was stopped for memory | +35.6 before | | | | | | commit messages |
 | Placement timing on `b3`'s grid database | flow of `e200dcb` | global placement, 6 threads, time-stamped log | | | | | | | `placement_time.rst` |
 | `b4`, release 1.0 | `ec39916` (flow `9e79216`) | GDS, ECO, hand-off, full sign-off: SIGNOFF PASS | +36.1 | 0 | +7.0 at FF (shift), +7.8 at FF (func) | 0 | 0 router; drc passed | 11,651 at the floorplan | `release_1.0.rst`, `b4_*.rpt` |
+| `b4v`, release 1.0.1 views | `ec39916` (flow `f6c509f`) | Liberty views and `make handoff-check` on `b4`'s final database | as `b4` | | | | | as `b4` | `release_1.0.1.rst` |
+| `b4r`, repeat of release 1.0 | `ec39916` (flow of `f692675`) | `make signoff` on a clean checkout beside the locked files: SIGNOFF PASS, lock passed | +36.1 | | +7.8 at FF (func), +7.0 at FF (shift) | | drc passed (SIGNOFF PASS) | | `release_1.0.1.rst` |
 
 WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncertainty), with ideal clocks after the placer's
 own repair for the placement rows, and from `signoff run` on the extracted routed block for `b2`. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
 `placed_6lanes.png` is the placement of the 6-lane run with reset stages. The `7bd25d1` row ran from a clean checkout with an
 empty HOME, as CI runs (synthesis 161 s, scan 11 s, floorplan 9 s, grid 49 s, placement 1,618 s at 8 threads).
-`routed_dwc.png` is the routed block of run `b2`. `signoff.csv` holds the figures of run `b3`'s sign-off, written by `signoff run --record`; run `b4`'s lie within 2% of them (its record check passed). `routed_b4.png`, `units_b4.png` and `congestion_b4.png` are pictures of run `b4`.
+`routed_dwc.png` is the routed block of run `b2`. `signoff.csv` holds the figures of run `b4`'s sign-off, written by `signoff run --record` on its build. `routed_b4.png`, `units_b4.png` and `congestion_b4.png` are pictures of run `b4`.
