@@ -15,6 +15,12 @@ module dwc_tb;
   localparam int REFILL_BEATS = 6;
   // issue of a lane group to its output beat, from the pipeline table
   localparam int PIPELINE_CYCLES = 14;
+  localparam int FLUSH_STALL_CYCLES = 300;
+
+  // Worst latency of a flush row after the deduction, as the Pipeline
+  // section states it: one channel of 3x3, 5x5, 7x7 and 9x9, then the
+  // quarter mix. A zero entry has no stated figure and is printed unchecked.
+  localparam int FLUSH_LATENCY[5] = '{38, 54, 72, 101, 0};
 
   // stimulus styles
   localparam int PLAIN = 0;
@@ -36,6 +42,8 @@ module dwc_tb;
     logic user;
     logic head;
     logic mark;
+    logic config_start;
+    logic frame_end;
     int frames_before;
   } beat_t;
 
@@ -153,6 +161,14 @@ module dwc_tb;
   int abandoned_cut;
   int abandoned_missing;
 
+  // frame edges met
+  bit frame_open;
+  int complete_frames;
+  int overlap_rows;
+  int flush_headers;
+  int flush_stall;
+  int flush_stall_worst;
+
   function automatic void fail(string reason);
     if (!failed)
       $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
@@ -177,6 +193,23 @@ module dwc_tb;
       if (expect_rows[c].size() != 0 && expect_rows[c][0].frame < frame)
         return 1;
     return 0;
+  endfunction
+
+  // A frame is in its flush steps once all its input has been taken and
+  // every row it still owes is a flush row. Rows of a channel leave in
+  // order, so the head of each queue decides.
+  function automatic bit in_flush();
+    int oldest = -1;
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      if (expect_rows[c].size() != 0 && (oldest < 0 || expect_rows[c][0].frame < oldest))
+        oldest = expect_rows[c][0].frame;
+    if (oldest < 0 || oldest >= complete_frames)
+      return 0;
+    for (int c = 0; c < MAX_CHANNELS; c++)
+      if (expect_rows[c].size() != 0 && expect_rows[c][0].frame == oldest
+          && expect_rows[c][0].step < frame_height[oldest])
+        return 0;
+    return 1;
   endfunction
 
   function automatic bit busy();
@@ -303,6 +336,8 @@ module dwc_tb;
       check_order(row, channel);
     if (beat == ROW_BEATS - 1) begin
       row_cycle[row_key(row.frame, channel, row.y)] = cycle;
+      if (sending_before(row.frame))
+        overlap_rows++;
       if (row.optional)
         abandoned_whole++;
       void'(expect_rows[channel].pop_front());
@@ -324,6 +359,14 @@ module dwc_tb;
       first_data_cycle = cycle;
     if (beat.mark)
       mark_cycle = cycle;
+    if (beat.frame_end && beat.frames_before > complete_frames)
+      complete_frames = beat.frames_before;
+    if (beat.config_start && frame_open && in_flush())
+      flush_headers++;
+    if (beat.user)
+      frame_open = 0;
+    else
+      frame_open = !beat.frame_end;
     if (beat.head) begin
       head_cycle = cycle;
       drop_abandoned(beat.frames_before);
@@ -388,6 +431,9 @@ module dwc_tb;
         idle_cycles = 0;
       else
         idle_cycles++;
+      flush_stall = !out_tready && rst_n && in_flush() ? flush_stall + 1 : 0;
+      if (flush_stall > flush_stall_worst)
+        flush_stall_worst = flush_stall;
       if (idle_cycles > IDLE_LIMIT)
         fail($sformatf("no transfer for %0d cycles with %0d input beats queued and output rows due", IDLE_LIMIT, in_queue.size()));
       if (cycle > cycle_limit)
@@ -484,6 +530,8 @@ module dwc_tb;
     beat.user = user;
     beat.head = head;
     beat.mark = 1'b0;
+    beat.config_start = 1'b0;
+    beat.frame_end = 1'b0;
     beat.frames_before = frame_count;
     staged.push_back(beat);
   endfunction
@@ -527,8 +575,10 @@ module dwc_tb;
     if (layer.load(data, last, user) != PACKET_OK)
       fail("the bench built a malformed configuration");
     // the header may wait in the input register, so the check is on the beat after it
-    foreach (data[b])
+    foreach (data[b]) begin
       stage_beat(data[b], last[b], 1'b1, b == 1);
+      staged[staged.size() - 1].config_start = b == 0;
+    end
     return layer;
   endfunction
 
@@ -570,6 +620,7 @@ module dwc_tb;
         for (int b = 0; b < ROW_BEATS; b++) begin
           last = random_last ? 1'($urandom) : c == frame.channels - 1 && b == ROW_BEATS - 1;
           stage_beat(frame.input_beat(c, y, b), last, 1'b0, 1'b0);
+          staged[staged.size() - 1].frame_end = y == frame.height - 1 && c == frame.channels - 1 && b == ROW_BEATS - 1;
         end
   endfunction
 
@@ -720,6 +771,7 @@ module dwc_tb;
     error_expected = 0;
     drop_expectations();
     staged.delete();
+    frame_open = 0;
     repeat (length - 1)
       @(posedge clk);
     @(negedge clk);
@@ -799,6 +851,8 @@ module dwc_tb;
     first_data_cycle = -1;
     send_staged();
     drain(QUIET_CYCLES);
+    if (overlap_rows == 0)
+      fail("no output row of a frame left before the flush rows of the frame ahead of it");
     pixel_cycles = real'(last_out_cycle - first_data_cycle) / real'(3 * 16 * TILE_WIDTH);
     $display("workload: %0d cycles from the first data beat to the last output beat", last_out_cycle - first_data_cycle);
     $display("FIGURE pixel_cycles %0.3f", pixel_cycles);
@@ -807,36 +861,72 @@ module dwc_tb;
 
   // The last input row completes the windows of output rows H-1-h to H-1,
   // which are the row of the last row step and those of the flush steps.
-  // Every lane group issued after the last beat waits on it, so a flush row
-  // deducts the passes of the whole flush steps before it as well.
+  // Its last beat is held until the output has been quiet, so that only the
+  // work that waits on it is left. Cases 0 to 3 are one channel of each
+  // kernel, case 4 the quarter mix of 32 channels. In the quarter mix the
+  // 9x9 channel 31 is taken first and holds the lanes while it waits for
+  // the beat, so channels still queued in the last row step leave after it.
   task automatic run_latency();
     int code[MAX_CHANNELS];
     int height = 8;
     int waiting = 0;
     int worst = 0;
     int flush_worst = 0;
-    int flush_size = 0;
-    int flush_row = 0;
+    string flush_name;
+    string name;
+    int channels;
+    int id;
+    int channel;
+    int y;
     int half;
+    int step;
+    int groups;
+    int issued;
+    int deducted;
     int raw;
     int latency;
-    int groups;
+    int case_worst;
+    int case_row;
+    int case_channel;
+    int last_latency;
+    int last_row;
+    int last_raw;
+    int last_deducted;
+    int last_issued;
+    int step_worst[5];
+    int step_channel[5];
+    int step_row[5];
+    int step_raw[5];
+    int step_deducted[5];
+    int step_issued[5];
+    int step_rows[5];
     longint key;
+    longint order[$];
     beat_t last_beat;
     dwc_layer layer;
     dwc_frame frame;
-    cycle_limit = 40000;
+    cycle_limit = 80000;
     for (int g = 0; g < GROUPS; g++)
       if (LANES * g + LANES + 3 >= 3 * BEAT_PIXELS)
         waiting++;
     power_on_reset(RESET_CYCLES + $urandom_range(4));
-    for (int size = 0; size < 4; size++) begin
+    for (int mix = 0; mix < 5; mix++) begin
       random_codes(code, 0, 3);
-      code[0] = size;
-      half = kernel_half(size);
-      layer = stage_config(1, height, code, PLAIN);
-      frame = random_frame(1, height, PLAIN);
+      if (mix < 4) begin
+        channels = 1;
+        code[0] = mix;
+        name = $sformatf("%0dx%0d", kernel_size(mix), kernel_size(mix));
+      end
+      else begin
+        channels = MAX_CHANNELS;
+        foreach (code[c])
+          code[c] = c % 4;
+        name = "quarter mix";
+      end
+      layer = stage_config(channels, height, code, PLAIN);
+      frame = random_frame(channels, height, PLAIN);
       expect_frame(layer, frame);
+      id = frame_count - 1;
       stage_frame_beats(frame);
       last_beat = staged.pop_back();
       last_beat.mark = 1'b1;
@@ -845,38 +935,120 @@ module dwc_tb;
       wait_quiet(QUIET_CYCLES);
       mark_cycle = -1;
       in_queue.push_back(last_beat);
-      for (int y = height - 1 - half; y < height; y++) begin
-        key = row_key(frame_count - 1, 0, y);
-        while (!row_cycle.exists(key))
-          @(negedge clk);
-        groups = waiting + GROUPS * (y - (height - 1 - half));
-        raw = int'(row_cycle[key] - mark_cycle);
-        latency = raw - (kernel_passes(size) - 1) * groups;
-        if (y == height - 1 - half) begin
-          $display("latency %0dx%0d: %0d cycles, %0d less %0d passes for each of %0d lane groups", kernel_size(size),
-                   kernel_size(size), latency, raw, kernel_passes(size) - 1, groups);
-          if (latency > worst)
-            worst = latency;
+      drain(20);
 
-          // each stage of the pipeline table holds a lane group one cycle
-          if (latency != PIPELINE_CYCLES + waiting)
-            fail($sformatf("%0dx%0d latency is %0d cycles, where the pipeline table gives %0d for %0d waiting lane groups",
-                           kernel_size(size), kernel_size(size), latency, PIPELINE_CYCLES + waiting, waiting));
+      // rows that left after the held beat, in the order they left
+      order.delete();
+      for (int c = 0; c < channels; c++)
+        for (int row = 0; row < height; row++) begin
+          key = row_key(id, c, row);
+          if (row_cycle[key] > mark_cycle)
+            order.push_back(row_cycle[key] * 65536 + longint'(c) * 256 + longint'(row));
+          else if (row + kernel_half(code[c]) >= height)
+            fail($sformatf("%s: flush row %0d of channel %0d left before the last input beat", name, row, c));
         end
-        else
-          $display("latency %0dx%0d flush step row %0d: %0d cycles, %0d less %0d passes for each of %0d lane groups",
-                   kernel_size(size), kernel_size(size), y, latency, raw, kernel_passes(size) - 1, groups);
-        if (latency > flush_worst) begin
-          flush_worst = latency;
-          flush_size = kernel_size(size);
-          flush_row = y;
+      order.sort();
+
+      // Rows leave in the order that their lane groups issued, so each row
+      // deducts P(k)-1 for every lane group issued after the beat up to its
+      // own. A row is GROUPS lane groups of its own P(k), except the row of
+      // the last row step of the last channel, whose other groups issued
+      // before the beat.
+      issued = 0;
+      deducted = 0;
+      case_worst = 0;
+      case_row = -1;
+      case_channel = -1;
+      last_row = -1;
+      foreach (step_rows[s])
+        step_rows[s] = 0;
+      foreach (order[i]) begin
+        channel = int'((order[i] >> 8) & 255);
+        y = int'(order[i] & 255);
+        half = kernel_half(code[channel]);
+        step = y + half - (height - 1);
+        if (step < 0) begin
+          fail($sformatf("%s: row %0d of channel %0d waited for the last input beat, which does not complete it", name, y,
+                         channel));
+          continue;
+        end
+        groups = channel == channels - 1 && step == 0 ? waiting : GROUPS;
+        issued += groups;
+        deducted += groups * (kernel_passes(code[channel]) - 1);
+        raw = int'((order[i] >> 16) - mark_cycle);
+        latency = raw - deducted;
+        if (channel == channels - 1 && step == 0) begin
+          last_latency = latency;
+          last_row = y;
+          last_raw = raw;
+          last_deducted = deducted;
+          last_issued = issued;
+          continue;
+        end
+        if (step_rows[step] == 0 || latency > step_worst[step]) begin
+          step_worst[step] = latency;
+          step_channel[step] = channel;
+          step_row[step] = y;
+          step_raw[step] = raw;
+          step_deducted[step] = deducted;
+          step_issued[step] = issued;
+        end
+        step_rows[step]++;
+        if (step > 0 && latency > case_worst) begin
+          case_worst = latency;
+          case_row = y;
+          case_channel = channel;
         end
       end
-      drain(20);
+
+      // each stage of the pipeline table holds a lane group one cycle
+      if (last_row < 0)
+        fail($sformatf("%s: the last channel's row of the last row step left before the last input beat", name));
+      else
+        $display("latency %s: %0d cycles on channel %0d row %0d, %0d less %0d for the further passes of %0d lane groups", name,
+                 last_latency, channels - 1, last_row, last_raw, last_deducted, last_issued);
+      if (channels == 1) begin
+        if (last_row >= 0 && last_latency != PIPELINE_CYCLES + waiting)
+          fail($sformatf("%s latency is %0d cycles, where the pipeline table gives %0d for %0d waiting lane groups", name,
+                         last_latency, PIPELINE_CYCLES + waiting, waiting));
+        if (last_latency > worst)
+          worst = last_latency;
+      end
+
+      // per row for one channel, the worst of each step for the quarter mix
+      for (int s = 0; s < 5; s++) begin
+        if (step_rows[s] == 0)
+          continue;
+        if (channels == 1)
+          $display("latency %s flush step row %0d: %0d cycles, %0d less %0d for the further passes of %0d lane groups", name,
+                   step_row[s], step_worst[s], step_raw[s], step_deducted[s], step_issued[s]);
+        else if (s == 0)
+          $display("latency %s last row step: %0d rows of other channels left after the beat, worst %0d cycles on channel %0d row %0d, %0d less %0d for the further passes of %0d lane groups",
+                   name, step_rows[s], step_worst[s], step_channel[s], step_row[s], step_raw[s], step_deducted[s], step_issued[s]);
+        else
+          $display("latency %s flush step %0d: %0d rows, worst %0d cycles on channel %0d row %0d, %0d less %0d for the further passes of %0d lane groups",
+                   name, s, step_rows[s], step_worst[s], step_channel[s], step_row[s], step_raw[s], step_deducted[s],
+                   step_issued[s]);
+      end
+
+      if (FLUSH_LATENCY[mix] == 0)
+        $display("latency %s: worst flush row %0d cycles (channel %0d row %0d of %0d), no stated figure", name, case_worst,
+                 case_channel, case_row, height);
+      else begin
+        $display("latency %s: worst flush row %0d cycles (channel %0d row %0d of %0d), stated %0d", name, case_worst,
+                 case_channel, case_row, height, FLUSH_LATENCY[mix]);
+        if (case_worst != FLUSH_LATENCY[mix])
+          fail($sformatf("%s: the worst flush row takes %0d cycles, where the Pipeline section states %0d", name, case_worst,
+                         FLUSH_LATENCY[mix]));
+      end
+      if (case_worst > flush_worst) begin
+        flush_worst = case_worst;
+        flush_name = name;
+      end
     end
-    $display("latency: last row and flush steps worst %0d cycles (%0dx%0d, output row %0d of %0d)", flush_worst, flush_size,
-             flush_size, flush_row, height);
+    $display("latency: flush rows worst %0d cycles (%s)", flush_worst, flush_name);
     $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE flush_latency_cycles %0d", flush_worst);
   endtask
 
   task automatic run_all3x3();
@@ -911,7 +1083,7 @@ module dwc_tb;
     drain(QUIET_CYCLES);
   endtask
 
-  // short frames back to back, with no 9x9
+  // short frames back to back, first with no 9x9, then with 9x9 beside 3x3
   task automatic run_rows();
     int code[MAX_CHANNELS];
     int heights[$];
@@ -944,8 +1116,21 @@ module dwc_tb;
     layer = stage_config(3, 3, code, PLAIN);
     repeat (3)
       void'(stage_frame(layer, PLAIN));
+
+    foreach (code[c])
+      code[c] = c % 2 == 0 ? 0 : 3;
+    layer = stage_config(4, 1, code, PLAIN);
+    repeat (3)
+      void'(stage_frame(layer, PLAIN));
+    foreach (code[c])
+      code[c] = c % 4;
+    layer = stage_config(8, 2, code, PLAIN);
+    repeat (2)
+      void'(stage_frame(layer, PLAIN));
     send_staged();
     drain(QUIET_CYCLES);
+    if (overlap_rows == 0)
+      fail("no output row of a frame left before the flush rows of the frame ahead of it");
   endtask
 
   // one and 32 channels, mixed kernels, configurations between frames
@@ -1036,6 +1221,22 @@ module dwc_tb;
       @(negedge clk);
     ready_low_pct = 0;
     drain(QUIET_CYCLES);
+
+    // out_tready low through the flush steps of a mixed frame
+    foreach (code[c])
+      code[c] = c % 4;
+    layer = stage_config(8, 3, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    while (!in_flush())
+      @(negedge clk);
+    ready_force_low = 1;
+    wait_cycles(FLUSH_STALL_CYCLES + 100);
+    ready_force_low = 0;
+    drain(QUIET_CYCLES);
+    if (flush_stall_worst < FLUSH_STALL_CYCLES)
+      fail($sformatf("out_tready was low for at most %0d cycles in a row during flush steps, under %0d", flush_stall_worst,
+                     FLUSH_STALL_CYCLES));
   endtask
 
   // a small valid layer and one frame, compared with the model
@@ -1118,6 +1319,23 @@ module dwc_tb;
     wait_outputs(signed_range(10, 100));
     reset_assert(signed_range(20, 60));
     traffic(5, 3, 1);
+    reset_release(1);
+    check_first_accept();
+    drain(20);
+
+    // reset in the flush steps of a layer with a 9x9 channel, then a clean frame
+    random_codes(code, 0, 3);
+    code[0] = 3;
+    layer = stage_config(4, 3, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    while (!in_flush())
+      @(negedge clk);
+    wait_cycles($urandom_range(60));
+    if (!in_flush())
+      fail("the frame was sent before the reset meant for its flush steps");
+    reset_assert(RESET_CYCLES);
+    traffic(4, 3, 1);
     reset_release(1);
     check_first_accept();
     drain(20);
@@ -1324,6 +1542,7 @@ module dwc_tb;
           sent++;
           stage_beat(frame.input_beat(c, y, b), sent inside {ends}, 1'b0, 1'b0);
         end
+    staged[staged.size() - 1].frame_end = 1'b1;
     random_codes(code, 0, 3);
     layer = stage_config(3, 4, code, PLAIN);
     void'(stage_frame(layer, PLAIN));
@@ -1496,6 +1715,14 @@ module dwc_tb;
     random_codes(code, 0, 3);
     abandon_case(32, 4, code, 1, 0, signed_range(1, 60));
 
+    // in the last row of a frame, down to one beat short of its end
+    foreach (code[c])
+      code[c] = c % 4;
+    abandon_case(4, 2, code, 1, 1, signed_range(1, 15));
+    abandon_case(8, 4, code, 1, 3, 31);
+    random_codes(code, 0, 3);
+    abandon_case(32, 3, code, 0, 2, signed_range(1, 127));
+
     // The last row of a complete 9x9 frame stays staged until its row step
     // is done, so it is still there when the next frame is abandoned in its
     // first beats. Only the rows of the abandoned frame may be dropped.
@@ -1518,6 +1745,8 @@ module dwc_tb;
       abandon_case(channels, 8, code, i / 2, signed_range(2, 5), signed_range(1, ROW_BEATS * channels - 1));
     end
     in_pace = 1;
+    if (flush_headers == 0)
+      fail("no frame was abandoned during the flush steps of the frame ahead of it");
   endtask
 
   initial begin
@@ -1568,6 +1797,12 @@ module dwc_tb;
     refill_beats = 0;
     refill_last = 0;
     refill_worst = 0;
+    frame_open = 0;
+    complete_frames = 0;
+    overlap_rows = 0;
+    flush_headers = 0;
+    flush_stall = 0;
+    flush_stall_worst = 0;
     foreach (next_beat[c])
       next_beat[c] = 0;
 
@@ -1602,6 +1837,8 @@ module dwc_tb;
 
     if (!failed) begin
       $display("%s: %0d input beats, %0d output beats, %0d cycles", test_name, in_beats, out_beats, cycle);
+      $display("%s: %0d rows left before an earlier frame was sent; in flush steps, %0d frames abandoned and a longest output stall of %0d cycles",
+               test_name, overlap_rows, flush_headers, flush_stall_worst);
       $display("BENCH PASS");
     end
     $finish;
