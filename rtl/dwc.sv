@@ -101,7 +101,7 @@ module dwc
   logic                            row_start;
   logic                            frame_first;
   logic                            frame_open;
-  logic                            header_waiting;
+  logic                            last_row_open;
   logic                            abandon;
   logic [5:0]                      channels_started;
   logic [3:0]                      step;
@@ -110,6 +110,7 @@ module dwc
   logic [1:0][3:0]                 staging_row;
   logic [1:0][2:0]                 staging_beats;
   logic [1:0]                      staging_incoming;
+  logic [1:0][7:0]                 staging_written;
   logic                            staging_empty;
   logic [1:0]                      staging_hold;
   logic [1:0]                      staging_keep;
@@ -168,7 +169,7 @@ module dwc
     .frame_first       (frame_first),
     .channels_started  (channels_started),
     .frame_open        (frame_open),
-    .header_waiting    (header_waiting),
+    .last_row_open     (last_row_open),
     .abandon           (abandon)
   );
 
@@ -211,6 +212,7 @@ module dwc
     .staging_row       (staging_row),
     .staging_beats     (staging_beats),
     .staging_incoming  (staging_incoming),
+    .staging_written   (staging_written),
     .staging_empty     (staging_empty),
     .staging_hold      (staging_hold),
     .staging_keep      (staging_keep),
@@ -255,7 +257,7 @@ module dwc
     .frame_first       (frame_first),
     .channels_started  (channels_started),
     .frame_open        (frame_open),
-    .header_waiting    (header_waiting),
+    .last_row_open     (last_row_open),
     .abandon           (abandon),
     .row_start_allowed (row_start_allowed),
     .step              (step),
@@ -264,6 +266,7 @@ module dwc
     .staging_row       (staging_row),
     .staging_beats     (staging_beats),
     .staging_incoming  (staging_incoming),
+    .staging_written   (staging_written),
     .staging_empty     (staging_empty),
     .staging_hold      (staging_hold),
     .staging_keep      (staging_keep),

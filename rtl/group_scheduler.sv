@@ -14,7 +14,7 @@ module group_scheduler
   input  logic                           frame_first,
   input  logic [5:0]                     channels_started,
   input  logic                           frame_open,
-  input  logic                           header_waiting,
+  input  logic                           last_row_open,
   input  logic                           abandon,
   output logic                           row_start_allowed,
   output logic [3:0]                     step,
@@ -24,6 +24,7 @@ module group_scheduler
   input  logic [1:0][3:0]                staging_row,
   input  logic [1:0][2:0]                staging_beats,
   input  logic [1:0]                     staging_incoming,
+  input  logic [1:0][7:0]                staging_written,
   input  logic                           staging_empty,
   output logic [1:0]                     staging_hold,
   output logic [1:0]                     staging_keep,
@@ -82,7 +83,17 @@ module group_scheduler
     end
   endfunction
 
+  function automatic int unsigned last_read_group();
+    last_read_group = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_reads(g)) begin
+        last_read_group = g;
+      end
+    end
+  endfunction
+
   localparam logic [15:0] READS_TABLE = reads_column();
+  localparam logic [3:0] LAST_READ = 4'(last_read_group());
   localparam logic [47:0] WORD_TABLE = word_column();
   localparam logic [63:0] PASS_WORD_TABLE = pass_word_column();
 
@@ -109,6 +120,8 @@ module group_scheduler
   logic                          next_staging;
   logic                          next_start;
   logic [7:0]                    next_base;
+  logic [3:0]                    next_step;
+  logic [3:0]                    next_frame;
 
   logic                          current_active;
   logic [4:0]                    current_channel;
@@ -121,14 +134,31 @@ module group_scheduler
   logic [7:0]                    current_base;
   logic [3:0]                    current_group;
   logic [3:0]                    current_pass;
+  logic [3:0]                    current_step;
+  logic [3:0]                    current_frame;
+  logic                          current_abandoned;
 
   logic [4:0]                    credits;
   logic [1:0]                    issue_reference;
   logic [1:0]                    shadow_reference;
 
   assign step = step_count;
-  assign row_start_allowed = !row_real[RECORD-1];
   assign base_channel = cand_channel;
+
+  // The last channel of a row step may still issue after the next row step
+  // has started. Its rows stay in place until it is done, so the input
+  // waits with row n+2, whose slot holds row n-6.
+  logic lagging;
+  logic previous_open;
+  logic last_row_step;
+
+  assign lagging = current_active && current_step != step_count;
+  assign row_start_allowed = !row_real[RECORD-1] && !lagging;
+
+  // the open frame's last row started in the row step before, and a flush
+  // step has begun without it
+  assign previous_open = frame_open && !row_real[RECORD-1] && !row_real[RECORD-2];
+  assign last_row_step = last_row_open && !row_real[RECORD-1] && row_real[RECORD-2];
 
   // per kernel code: due, window rows in use, frame start
   logic [3:0]           kernel_due;
@@ -151,14 +181,10 @@ module group_scheduler
 
   // staging row age against the row step
   logic [1:0][3:0] staging_age;
-  logic [1:0]      staging_older;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      logic [3:0] age;
-      age = staging_row[s] - step_count;
-      staging_age[s] = age;
-      staging_older[s] = staging_valid[s] && age[3];
+      staging_age[s] = staging_row[s] - step_count;
     end
   end
 
@@ -173,12 +199,11 @@ module group_scheduler
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       logic arrived;
-      logic older;
       due[c] = configured && c < channels && kernel_due[kernels[c]];
       nine[c] = kernels[c] == KERNEL_9;
-      arrived = row_real[RECORD-1] || !frame_open || c < channels_started || !kernel_newest[kernels[c]];
-      older = (staging_older[0] && staging_channel[0] == 5'(c)) || (staging_older[1] && staging_channel[1] == 5'(c));
-      ready[c] = due[c] && !taken[c] && arrived && !older;
+      arrived = row_real[RECORD-1] || !frame_open || c < channels_started
+              || (!kernel_newest[kernels[c]] && !previous_open);
+      ready[c] = due[c] && !taken[c] && arrived;
     end
   end
 
@@ -233,7 +258,7 @@ module group_scheduler
   logic [SLOT_MACROS-1:0] commit_reads;
 
   always_comb begin
-    commit = cand_valid && !next_valid && !taken[cand_channel];
+    commit = cand_valid && !next_valid && !taken[cand_channel] && !abandon;
     commit_kernel = kernels[cand_channel];
     commit_on = kernel_on[commit_kernel];
     for (int s = 0; s < 2; s++) begin
@@ -256,6 +281,7 @@ module group_scheduler
   logic [3:0] following;
   logic       following_reads;
   logic [2:0] following_word;
+  logic       staged_ready;
   logic       word_ready;
   logic       credit_free;
   logic       issue_group;
@@ -265,6 +291,40 @@ module group_scheduler
   logic       do_prefill;
   logic       cut;
 
+  // A row older than the channel's row step can still be in its staging
+  // row, with words not yet in the slot that the channel reads. Each read
+  // waits for its word to be written.
+  logic [1:0] next_older;
+  logic [1:0] current_older;
+  logic       prefill_written;
+  logic       start_written;
+  logic       current_written;
+
+  always_comb begin
+    prefill_written = 1'b1;
+    start_written = 1'b1;
+    current_written = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      logic [3:0] next_age;
+      logic [3:0] current_age;
+      next_age = staging_row[s] - next_step;
+      current_age = staging_row[s] - current_step;
+      next_older[s] = staging_valid[s] && staging_channel[s] == next_channel
+                    && next_age[3] && next_on[next_age[2:0]];
+      current_older[s] = staging_valid[s] && staging_channel[s] == current_channel
+                       && current_age[3] && current_on[current_age[2:0]];
+      if (next_older[s] && !staging_written[s][0]) begin
+        prefill_written = 1'b0;
+      end
+      if (next_older[s] && !staging_written[s][1]) begin
+        start_written = 1'b0;
+      end
+      if (current_older[s] && !staging_written[s][following_word]) begin
+        current_written = 1'b0;
+      end
+    end
+  end
+
   always_comb begin
     last_pass = 4'(kernel_passes(current_kernel) - 1);
     continue_pass = current_active && current_pass != last_pass;
@@ -272,40 +332,43 @@ module group_scheduler
     following = current_group + 4'd1;
     following_reads = READS_TABLE[following];
     following_word = WORD_TABLE[3*following +: 3];
-    word_ready = !current_staged || !following_reads
-               || {1'b0, following_word[2:1]}
-                  < staging_beats[current_staging] + {2'b00, staging_incoming[current_staging]};
+    staged_ready = !current_staged || !following_reads
+                 || {1'b0, following_word[2:1]}
+                    < staging_beats[current_staging] + {2'b00, staging_incoming[current_staging]};
+    word_ready = staged_ready && (!following_reads || current_written);
     credit_free = credits != 5'(FIFO_DEPTH);
-    issue_group = more_groups && word_ready && credit_free;
-    start_next = !current_active && next_valid && next_prefilled && next_base_valid && credit_free;
+    cut = more_groups && current_abandoned;
+    issue_group = more_groups && !current_abandoned && word_ready && credit_free;
+    start_next = !current_active && next_valid && next_prefilled && next_base_valid && credit_free
+               && start_written && !abandon;
     group_read = issue_group && following_reads;
-    // no input arrives behind a waiting header, so a group that waits for a
-    // staged word ends its channel
-    cut = header_waiting && more_groups && !word_ready;
     at_last_group = !current_active || current_group == 4'(GROUPS - 1) || (issue_group && following == 4'(GROUPS - 1));
-    do_prefill = next_valid && !next_prefilled && !group_read && !start_next && at_last_group;
+    do_prefill = next_valid && !next_prefilled && !group_read && !start_next && at_last_group && prefill_written;
   end
 
-  // row step barrier
-  // The due channels are checked a cycle late, and the check is cleared by
-  // each advance so that a row step cannot end twice.
-  logic all_issued;
+  // row step advance
+  // A row step ends once its last channel has started, so that the next row
+  // step commits its first channel while that one still issues. The due
+  // channels are checked a cycle late, and the check is cleared by each
+  // advance so that a row step cannot end twice.
+  logic all_committed;
   logic step_done;
   logic pending;
   logic advance;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      all_issued <= 1'b0;
+      all_committed <= 1'b0;
     end else begin
-      all_issued <= !advance && !(|(due & ~taken));
+      all_committed <= !advance && !(|(due & ~taken));
     end
   end
 
   always_comb begin
-    step_done = all_issued && !next_valid && !current_active;
+    step_done = all_committed && !next_valid && !current_active;
     pending = |row_real[8:5];
-    advance = step_done && !abandon && (row_real[RECORD-1] || row_start || (!frame_open && pending));
+    advance = all_committed && !next_valid && !lagging && !abandon
+            && (row_real[RECORD-1] || row_start || (!frame_open && pending) || last_row_step);
   end
 
   // record and row step
@@ -377,6 +440,8 @@ module group_scheduler
       next_staging <= 1'b0;
       next_start <= 1'b0;
       next_base <= '0;
+      next_step <= '0;
+      next_frame <= '0;
       current_active <= 1'b0;
       current_channel <= '0;
       current_kernel <= '0;
@@ -388,6 +453,9 @@ module group_scheduler
       current_base <= '0;
       current_group <= '0;
       current_pass <= '0;
+      current_step <= '0;
+      current_frame <= '0;
+      current_abandoned <= 1'b0;
       credits <= '0;
     end else begin
       credits <= credits + 5'(issue_group || start_next) - 5'(group_done);
@@ -405,7 +473,10 @@ module group_scheduler
         cand_channel <= pick;
       end
 
+      // a committed channel of an abandoned frame is dropped
       if (start_next) begin
+        next_valid <= 1'b0;
+      end else if (abandon && next_frame == frame_id) begin
         next_valid <= 1'b0;
       end else if (commit) begin
         next_valid <= 1'b1;
@@ -419,6 +490,8 @@ module group_scheduler
         next_staged <= commit_staged;
         next_staging <= commit_staging;
         next_start <= kernel_start[commit_kernel];
+        next_step <= step_count;
+        next_frame <= row_frame[7-commit_kernel];
       end else begin
         if (do_prefill) begin
           next_prefilled <= 1'b1;
@@ -443,6 +516,8 @@ module group_scheduler
         current_base <= next_base;
         current_group <= '0;
         current_pass <= '0;
+        current_step <= next_step;
+        current_frame <= next_frame;
       end else if (issue_group) begin
         current_group <= following;
         current_pass <= '0;
@@ -456,6 +531,13 @@ module group_scheduler
         if (current_group == 4'(GROUPS - 1) && current_pass + 4'd1 == last_pass) begin
           current_active <= 1'b0;
         end
+      end
+
+      // the channel in progress of an abandoned frame ends after its lane group
+      if (start_next) begin
+        current_abandoned <= 1'b0;
+      end else if (abandon && current_active && current_frame == frame_id) begin
+        current_abandoned <= 1'b1;
       end
     end
   end
@@ -519,7 +601,7 @@ module group_scheduler
       prefill_on <= next_on;
       prefill_staged <= next_staged;
       prefill_staging <= next_staging;
-      rotation <= step_count[2:0];
+      rotation <= start_next || do_prefill ? next_step[2:0] : current_step[2:0];
 
       for (int s = 0; s < 2; s++) begin
         issue_reference[s] <= (start_next && next_staged && next_staging == s[0])
@@ -541,7 +623,9 @@ module group_scheduler
     end
   end
 
-  // 9x9 rows held until their channel's row step is done, and the idle state
+  // A 9x9 row n goes to the slot of row n-8, which the same channel reads
+  // at every row step up to n. The row is held while such a row step is
+  // still to come or has not yet issued its last lane group that reads.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       staging_hold <= '0;
@@ -549,13 +633,19 @@ module group_scheduler
     end else begin
       for (int s = 0; s < 2; s++) begin
         logic [4:0] channel;
-        logic busy;
-        logic finished;
+        logic [3:0] next_ahead;
+        logic [3:0] current_ahead;
+        logic       waiting;
+        logic       reading;
         channel = staging_channel[s];
-        busy = (next_valid && next_channel == channel) || (current_active && current_channel == channel);
-        finished = taken[channel] && !busy;
+        next_ahead = staging_row[s] - next_step;
+        current_ahead = staging_row[s] - current_step;
+        waiting = next_valid && next_channel == channel && !next_ahead[3];
+        reading = current_active && current_channel == channel && !current_ahead[3]
+                && (current_ahead != 4'd0 || current_group < LAST_READ);
         staging_hold[s] <= staging_valid[s] && nine[channel]
-                         && (staging_age[s] == 4'd1 || (staging_age[s] == 4'd0 && due[channel] && !finished));
+                         && (staging_age[s] == 4'd1 || (staging_age[s] == 4'd0 && due[channel] && !taken[channel])
+                             || waiting || reading);
       end
       engine_idle <= !frame_open && !row_real[RECORD-1] && !pending && step_done
                    && credits == 5'd0 && back_idle && staging_empty;

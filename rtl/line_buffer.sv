@@ -20,6 +20,7 @@ module line_buffer
   output logic [1:0][3:0]                staging_row,
   output logic [1:0][2:0]                staging_beats,
   output logic [1:0]                     staging_incoming,
+  output logic [1:0][7:0]                staging_written,
   output logic                           staging_empty,
   input  logic [1:0]                     staging_hold,
   input  logic [1:0]                     staging_keep,
@@ -46,6 +47,7 @@ module line_buffer
   logic            free_row;
 
   assign staging_available = !staging_valid[0] || !staging_valid[1];
+  assign staging_written = written;
   assign staging_empty = !staging_valid[0] && !staging_valid[1];
   assign allocate = data_beat && beat_index == 2'd0;
   assign free_row = staging_valid[0];

@@ -30,7 +30,7 @@ module stream_in
   output logic         frame_first,
   output logic [5:0]   channels_started,
   output logic         frame_open,
-  output logic         header_waiting,
+  output logic         last_row_open,
   output logic         abandon
 );
 
@@ -63,6 +63,7 @@ module stream_in
   logic row_done;
   logic [7:0] row_in_frame;
   logic row_active;
+  logic header_waiting;
 
   always_comb begin
     to_config = config_busy || beat_user;
@@ -76,6 +77,7 @@ module stream_in
     row_done = data_beat && beat_index == 2'd3 && last_channel;
     frame_first = row_in_frame == 8'd0;
     frame_open = row_active || row_in_frame != 8'd0;
+    last_row_open = row_active && row_in_frame == height - 8'd1;
     header_waiting = full && beat_user && !config_busy;
     abandon = header_waiting && frame_open;
   end
