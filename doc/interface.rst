@@ -321,9 +321,9 @@ Ordering
 
 Outputs are produced in row steps. Row step ``n`` of the engine's row counter
 computes, for each channel with half-size ``h``, the output row ``n - h``
-(when that row belongs to a frame). A row step ends when every channel due in
-it has been issued; all beats of row step ``n`` leave before any beat of row
-step ``n+1``.
+(when that row belongs to a frame). Every channel due in row step ``n`` is
+issued before any channel of row step ``n+1``, so all beats of row step ``n``
+leave before any beat of row step ``n+1``.
 
 Within a row step, the order of channels is chosen by the group scheduler and
 is free as far as the receiver is concerned: a 9x9 channel goes as soon as its
@@ -343,7 +343,7 @@ Where requests meet on one resource, the outcome is as follows.
    * - Line-buffer write and read, same macro, same cycle
      - The read goes first; the write waits in its staging row
    * - Line-buffer write of row ``n`` of a 9x9 channel, and the read of row ``n-8`` on the same address
-     - The read goes first; the row stays staged until that channel's row step is done
+     - The read goes first, and the row stays staged until that channel's row step ``n`` has read the last word of row ``n-8``
    * - Coefficient load and pass reads
      - Cannot meet: a configuration packet is accepted only when the engine is idle
    * - Configuration packet and data in flight
@@ -387,7 +387,7 @@ input beat. For a 3x3 kernel that is 20 cycles from the last input beat of a
 row to the last output beat of the row above.
 
 The bound covers the output rows of row steps that take input. The bottom
-``h`` output rows of each channel of a frame are computed in the flush
-steps, after the last row step has issued all its lane groups, and reach the
-output later than the bound. Their figures are given in the Pipeline
-section of the Specification chapter.
+``h`` output rows of each channel of a frame are computed in the flush steps,
+whose lane groups issue after those of the last row step and so wait on its
+last beat, and they reach the output later than the bound. Their figures are
+given in the Pipeline section of the Specification chapter.

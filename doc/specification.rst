@@ -61,12 +61,23 @@ with kernel size ``k`` and half-size ``h = (k-1)/2`` computes output row
 ``y = n - h`` from the newest ``k`` rows, ``n-k+1`` to ``n``.
 
 The input numbers each row as it starts: a row whose first beat is accepted
-during row step ``n`` is row ``n+1``. Within a frame, row ``n+1`` is accepted
-only after row step ``n`` has started, so the line buffer never runs more than
-one row ahead of the computation. For each row the engine records whether it
-is a real row of a frame and its index ``r`` within that frame. Row step ``n+1``
-starts when row step ``n`` has issued every channel due in it and either row
-``n+1`` has started or the last frame received is complete or abandoned.
+during row step ``n`` is row ``n+1``. For each row the engine records whether
+it is a real row of a frame and its index ``r`` within that frame.
+
+Row step ``n+1`` starts once every channel due in row step ``n`` has been
+committed and the last of them has started to issue, and once row ``n+1`` has
+started or no further row of the open frame can come before it. That is the
+case when the last frame received is complete or abandoned, and when the row
+in progress is the last row of its frame and started before row step ``n``.
+The last channel of row step ``n`` therefore still issues while the first
+channel of row step ``n+1`` is committed (see Group scheduler). Row step
+``n+2`` does not start before that channel has issued its last lane group.
+
+Within a frame, row ``n+1`` is accepted only after row step ``n`` has started
+and the last channel of row step ``n-1`` has issued its last lane group. The
+line buffer thus never runs more than one row ahead of the row step being
+committed. The second condition protects a 7x7 or 9x9 channel of row step
+``n-1``, which reads row ``n-7`` from the slot that row ``n+1`` takes.
 
 A channel is due at row step ``n`` when its output row ``y`` is a real row.
 This gives the skip rule of the plan: kernel ``k`` runs at frame row step
@@ -187,16 +198,39 @@ buffer or staged, and 9x9 channels once their row is staged, with lane group
 ``g`` issued only when the words that its window needs are present. The
 scheduler issues a ready 9x9 channel first, so that the staging rows drain and
 the input keeps moving, and otherwise the ready channel whose row arrived
-first. A channel whose newest row is masked is ready without input.
+first. A channel whose newest row is masked is ready without input, unless the
+row before it is the last row of the open frame and still arrives. The channel
+then waits until its own part of that row has started.
 
-A channel is not ready while its previous row is still in a staging row, that
-is until every word of that row has been written to its slot. This matters for
-a 9x9 channel, whose row stays staged until its row step is done, when the
-next row step needs no input (a flush step, or a one-channel layer whose next
-row is already staged). The channel then waits for the eight writes instead
-of reading the old row from the slot. A channel whose newest row is masked
-reads no staging row, even when a row of the next frame for the same channel
-is already staged.
+The scheduler holds two channels: the next channel, which is committed, and
+the channel in progress, which issues. Readiness is registered, and the
+channel is picked in the following cycle and committed in the cycle after.
+Its coefficient base arrives three cycles after commit. The word 0 that the
+next channel's first lane group needs (its prefill) is read in the free read
+slot of the last lane group of the channel in progress, which reads no word.
+The next channel starts in the cycle after that group's last pass, once its
+coefficient base is in and a result credit is free. The
+first channel of a row step is committed while the last channel of the row
+step before still issues, so lane groups follow one another without a gap
+across row steps as they do within one. Each channel carries its own row step,
+which gives its window rotation and the ages of its staging rows, because the
+row counter may have moved on while it issues.
+
+A channel reads its newest row from the staging row while the row is there,
+and its older rows from their slots. An older row may still be in its staging
+row when the channel starts, for example the last input row of a frame in the
+first flush step, or a held row of a 9x9 channel. Each read of such a row
+waits until its word has been written to the slot, and the prefill and the
+start of a channel wait for words 0 and 1 in the same way.
+
+Row ``n`` of a 9x9 channel is written to the slot of row ``n-8``, which the
+same channel reads at each row step up to ``n``. The row stays in its staging
+row while the row counter is below ``n``, while the channel is due in row
+step ``n`` and not yet committed, while it is committed for a row step up to
+``n``, and while it issues a row step before ``n``. In row step ``n`` itself
+the row is released once the lane group that reads the last word of row
+``n-8`` has issued (group 8 at 6 lanes). Its eight words are then written
+while groups 9 and 10 take their 18 passes.
 
 The scheduler counts lane groups from issue until they leave the result FIFO,
 and issues no new lane group while that count equals ``FIFO_DEPTH``, so no
@@ -210,13 +244,17 @@ A configuration header that waits in the input register while a frame is open
 abandons that frame, as the Interface chapter defines. In that cycle
 ``stream_in`` clears its row counters, and the scheduler removes the rows of
 the open frame from its record and clears its registered readiness, so no
-further channel of that frame is committed. The channel in progress and the
-one already committed run on, except that a lane group that waits for a staged
-word ends its channel, because no input can arrive behind the header. The line
-buffer marks the staging rows of the open frame and discards them once no
-issued lane group reads them and no write of theirs is in flight. Rows of
-earlier frames are kept, so their flush steps run as usual, and the engine
-becomes idle and takes the header when they are done.
+further channel of that frame is committed. No channel is committed or started
+in that cycle. A committed channel of that frame is dropped, and a channel of
+that frame in progress ends after its current lane group. These channels may
+read an older row whose staging row is discarded before all its words reach
+the slot, and no input can arrive behind the header. Channels of earlier
+frames run on.
+
+The line buffer marks the staging rows of the open frame and discards them
+once no issued lane group reads them and no write of theirs is in flight.
+Rows of earlier frames are kept, so their flush steps run as usual, and the
+engine becomes idle and takes the header when they are done.
 
 Pipeline
 --------
@@ -279,42 +317,83 @@ the latency figure deducts. The testbench holds the design to exactly these
 figures, so a stage added anywhere on the path is seen, for example a second
 cycle between a macro and the window register.
 
-The last input row of a frame also completes the windows of the bottom
-``h`` output rows of each channel, which are computed in the flush steps.
-A flush step starts only when the row step before it has issued its last
-lane group, and every lane group of a flush row issues after the last input
-beat. With one 3x3 channel, the first lane group of output row ``H-1``
-issues 14 cycles after that beat. Four of these cycles are taken by the last
-lane groups of the row step before, and ten by the barrier, the readiness
-and commit of the channel and the read of its coefficient base. The last
-lane group issues ten cycles later, and its output beat leaves 14 cycles
-after that, 38 cycles after the input beat. The testbench reports these
-rows on their own, with ``P(k)-1`` cycles deducted for every lane group
-issued after the beat.
+Bottom rows of a frame
+~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Latency of the rows that the last input row completes, one channel, 6 lanes
+The last input row of a frame also completes the windows of the bottom ``h``
+output rows of each channel, which are computed in the flush steps. Its last
+beat completes lane groups 7 to 10 in each of the rows ``H-1-h`` to ``H-1``,
+``4(h+1)`` groups in all. The lane array takes them one after another, one a
+cycle once ``P(k)-1`` cycles are deducted for each, so the last of them
+issues at edge ``4(h+1)`` at the earliest and its output beat leaves 14
+cycles later. The limit of 20 cycles can therefore hold only for the windows
+of one row of each input beat, the row of the row step that takes the beat.
+The windows that the same beat completes in the flush rows queue behind that
+row.
+
+Two floors follow for a frame of one channel, counted as the latency figure
+counts. An engine that keeps the output order of the Interface chapter needs
+at least ``14 + 4(h+1)`` cycles, and it reaches this only with a reorder
+buffer, because it must issue lane groups 0 to 6 of the flush rows before the
+last beat and hold their results until the rows above have left. An engine
+that issues in output order, as this one does, issues all eleven lane groups
+of every flush row after the last beat, and each of them waits on it. Its
+floor is ``18 + 11h`` cycles.
+
+The design meets the in-order floor. The first flush step is committed while
+the last input row still arrives, and its first lane group issues in the
+cycle after the last lane group of the row step before. The figures below
+count from the last beat of the frame, with ``P(k)-1`` cycles deducted for
+every lane group issued after it. The testbench reports the flush rows on
+their own.
+
+.. list-table:: Latency of the rows that the last input row completes, 6 lanes
    :header-rows: 1
 
    * - Kernel
      - Row of the last row step
-     - Worst flush row
+     - Flush rows ``H-h`` to ``H-1``, one channel
+     - Floor with a reorder buffer, one channel
+     - Worst bottom row, quarter mix
    * - 3x3
      - 18
-     - 38 (row ``H-1``)
+     - 29
+     - 22
+     - 348
    * - 5x5
      - 18
-     - 54 (row ``H-1``)
+     - 29, 40
+     - 26
+     - 623
    * - 7x7
      - 18
-     - 72 (row ``H-1``)
+     - 29, 40, 51
+     - 30
+     - 810
    * - 9x9
      - 18
-     - 101 (row ``H-1``)
+     - 29, 40, 51, 62
+     - 34
+     - 898
 
-The flush rows miss the limit of 20 cycles. The pipeline alone does not
-allow them to meet it at 6 lanes, because the last beat completes four lane
-groups of each of the two bottom rows of a 3x3 channel, and the last of
-these eight groups can issue no earlier than edge 8, which gives 22 cycles.
+Both floors exceed 20 cycles for every kernel at 6 lanes, and no other lane
+count from 6 to 10 brings the flush rows of 5x5 to 9x9 within the limit. At 8
+and 10 lanes the last beat completes three lane groups of a row, so the
+reorder floor is 20 cycles for 3x3 but 23 for 5x5, and the in-order floor at
+8 lanes is 25, 33, 41 and 49 cycles. At 7 and 9 lanes it completes four, as
+at 6.
+
+The quarter mix is that of the workload, in which channel ``c`` has kernel
+code ``c mod 4``. The last beat of the frame belongs to channel 31, a 9x9
+channel, and every lane group of the flush steps issues after it: 352, 264,
+176 and 88 lane groups in flush steps 1 to 4. With each lane group's own
+``P-1`` deducted, the in-order floor of a kernel's bottom row is reached with
+that kernel's channels first in its last flush step, at 106, 458, 722 and 898
+cycles for 3x3 to 9x9. The scheduler takes the 9x9 channels of a flush step
+first and the others in channel order, which gives the figures of the table.
+A reorder buffer would not bring them near the limit either, because the
+Interface order sends the 320 output beats of the flush steps after channel
+31's row of the last row step, at one beat a cycle.
 
 Throughput
 ----------
@@ -323,10 +402,17 @@ With eight channels at each size, a row step costs
 ``8 x (1+3+6+9) x GROUPS`` cycles, 1,216 at 8 lanes, which is 19 cycles per
 output pixel of all 32 channels against 21 allowed. At 6 lanes it is 1,672
 cycles, 26.1 per pixel, or 1.031 of the ideal 152/6, and 7, 9 and 10 lanes
-give 1.105, 1.125 and 1.109. The overheads are the window prefill when a
-channel starts, the barrier at each row step, and the fill of a frame before
-its first due row step. Over back-to-back frames of 16 rows they are estimated
-at about 5%.
+give 1.105, 1.125 and 1.109.
+
+The window prefill and the commit of a channel are hidden behind the channel
+before it, within a row step and across row steps, so a row step costs exactly
+its lane work while its input has arrived: 352 cycles for 32 channels of 3x3
+and 3,168 for 32 of 9x9. With back-to-back frames the flush steps of one frame
+carry the fill steps of the next, and every row step of the quarter mix has
+its full 1,672 cycles of work. What remains is the fill of the first frame of
+a sequence, about 500 cycles, most of them while its first two rows arrive,
+and the drain of the pipeline after the last frame. Over three frames of 16
+rows that is 0.6%, or 26.29 cycles per pixel, 1.038 of ``152/6``.
 
 Clocks and reset
 ----------------
