@@ -145,9 +145,9 @@ module group_scheduler
   assign step = step_count;
   assign base_channel = cand_channel;
 
-  // The last channel of a row step may still issue after the next row step
-  // has started. Its rows stay in place until it is done, so the input
-  // waits with row n+2, whose slot holds row n-6.
+  // The input waits with row n+2 while a channel of row step n still issues,
+  // because row n+2 takes the slot of row n-6, which a 7x7 or 9x9 channel of
+  // that row step reads.
   logic lagging;
   logic previous_open;
   logic last_row_step;
@@ -155,8 +155,7 @@ module group_scheduler
   assign lagging = current_active && current_step != step_count;
   assign row_start_allowed = !row_real[RECORD-1] && !lagging;
 
-  // the open frame's last row started in the row step before, and a flush
-  // step has begun without it
+  // flush step while the last row arrives
   assign previous_open = frame_open && !row_real[RECORD-1] && !row_real[RECORD-2];
   assign last_row_step = last_row_open && !row_real[RECORD-1] && row_real[RECORD-2];
 
