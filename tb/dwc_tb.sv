@@ -20,7 +20,7 @@ module dwc_tb;
   // Worst latency of a flush row after the deduction, as the Pipeline
   // section states it: one channel of 3x3, 5x5, 7x7 and 9x9, then the
   // quarter mix. A zero entry has no stated figure and is printed unchecked.
-  localparam int FLUSH_LATENCY[5] = '{38, 54, 72, 101, 0};
+  localparam int FLUSH_LATENCY[5] = '{29, 40, 51, 62, 898};
 
   // stimulus styles
   localparam int PLAIN = 0;
