@@ -328,7 +328,7 @@ leave before any beat of row step ``n+1``.
 Within a row step, the order of channels is chosen by the group scheduler and
 is free as far as the receiver is concerned: a 9x9 channel goes as soon as its
 input row is staged, any other channel in the order in which its input row
-arrived. The receiver places each beat by its ``out_tuser`` fields and counts
+arrived, and in flush steps the channels that are not 9x9 go in channel order. The receiver places each beat by its ``out_tuser`` fields and counts
 rows per channel from the frame start flag. Within a channel, the four beats
 of a row leave in beat order, and its rows leave in row order.
 
@@ -383,11 +383,22 @@ every two cycles while it writes the line buffer.
 The input beat that completes an output beat's windows reaches that output
 beat in at most 20 cycles, with the output always ready and no other work
 pending, less ``P(k) - 1`` cycles for each lane group that waits on that
-input beat. For a 3x3 kernel that is 20 cycles from the last input beat of a
-row to the last output beat of the row above.
+input beat. A lane group waits on a beat when it issues only after it: it
+reads the beat's pixels, or it follows such a lane group in the output order.
+Each beat is sent only once the work that does not wait on it has issued. For
+a 3x3 kernel the bound is 20 cycles from the last input beat of a row to the
+last output beat of the row above.
 
 The bound covers the output rows of row steps that take input. The bottom
 ``h`` output rows of each channel of a frame are computed in the flush steps,
 whose lane groups issue after those of the last row step and so wait on its
 last beat, and they reach the output later than the bound. Their figures are
 given in the Pipeline section of the Specification chapter.
+
+Once the first row of the next frame has started, each further flush step of
+the frame before waits for the next row of the new frame, because that row
+could still come before the step. The bottom ``h`` rows of a frame therefore
+wait on rows 0 to ``h-1`` of the next frame when one has started, and a source
+must not hold the next frame's rows back until the previous frame's output is
+complete. A source that pauses between frames does so before the first beat of
+the next frame, and the flush steps then run without input.

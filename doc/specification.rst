@@ -47,9 +47,9 @@ Data flow
      - ``sram_256x64``, ``clock_gate``, ``reset_sync`` and ``clock_mux`` around kit cells
 
 ``LANES`` is the sizing parameter in the package ``dwc_pkg``. A channel row
-takes ``GROUPS = ceil(64/LANES)`` lane groups. Only 6 and 8 lanes meet the
-throughput limit, because 7, 9 and 10 need as many lane groups as a smaller
-count (see Throughput). The first synthesis sets ``LANES`` to 6 or 8,
+takes ``GROUPS = ceil(64/LANES)`` lane groups. The first synthesis took 6 or 8,
+because 7, 9 and 10 need as many lane groups as a smaller count and so waste
+lanes (see Throughput). The first synthesis sets ``LANES`` to 6 or 8,
 whichever comes nearer 50,000 cells.
 
 Row steps
@@ -113,12 +113,13 @@ two staging rows of 512 bits. A row of a channel with ``k`` up to 7 is
 written from its staging row to slot ``(n+1) mod 8`` at once, word by word as
 the write port is free, because it replaces row ``n-7``, which those kernels
 do not use at row step ``n``. A row of a 9x9 channel stays in its staging row
-until that channel's row step is done, because its slot still holds row
-``n-8``, which the same row step reads. Reads have priority over writes on
+until that channel's row step has read the last word of row ``n-7``, which
+its slot still holds (see Group scheduler for the exact rule). Reads have priority over writes on
 each macro. A staging row is freed when all its words are written and no
 issued lane group still reads it. The single port takes one word a cycle, so
 the input takes at most one beat every two cycles while it writes; the 128
-beats of a 32-channel row take 256 cycles of a row step of 1,216.
+beats of a 32-channel row take 256 cycles of a quarter-mix row step of
+1,672.
 
 The newest row of a channel is read from its staging row while it is there,
 and from its slot afterwards, so a lane group can issue as soon as the input
@@ -344,8 +345,13 @@ The design meets the in-order floor. The first flush step is committed while
 the last input row still arrives, and its first lane group issues in the
 cycle after the last lane group of the row step before. The figures below
 count from the last beat of the frame, with ``P(k)-1`` cycles deducted for
-every lane group issued after it. The testbench reports the flush rows on
-their own.
+every lane group that waits on it, as the Interface chapter defines (Throughput
+and latency). That beat is sent only once the work that does not wait on it has
+issued, which for the quarter mix means that channel 31's row of the last row
+step arrives after the other 31 channels of that row step have issued. At the
+full input rate the held 9x9 rows stall the input, channel 31's row completes
+while other channels of the row step still wait to issue, and those lane groups
+also follow the beat. The testbench reports the flush rows on their own.
 
 .. list-table:: Latency of the rows that the last input row completes, 6 lanes
    :header-rows: 1
@@ -401,8 +407,11 @@ Throughput
 With eight channels at each size, a row step costs
 ``8 x (1+3+6+9) x GROUPS`` cycles, 1,216 at 8 lanes, which is 19 cycles per
 output pixel of all 32 channels against 21 allowed. At 6 lanes it is 1,672
-cycles, 26.1 per pixel, or 1.031 of the ideal 152/6, and 7, 9 and 10 lanes
-give 1.105, 1.125 and 1.109.
+cycles, 26.1 per pixel, or 1.031 of the ideal 152/6. The lane work alone is
+1.094 of the ideal at 7 and at 10 lanes (10 and 7 lane groups) and 1.125 at
+9 lanes. With the row-step barrier of release 1.0, about 1% more, 7 and 10
+lanes missed the limit of 1.10, which is why the first synthesis chose between
+6 and 8.
 
 The window prefill and the commit of a channel are hidden behind the channel
 before it, within a row step and across row steps, so a row step costs exactly
