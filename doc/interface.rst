@@ -401,4 +401,6 @@ could still come before the step. The bottom ``h`` rows of a frame therefore
 wait on rows 0 to ``h-1`` of the next frame when one has started, and a source
 must not hold the next frame's rows back until the previous frame's output is
 complete. A source that pauses between frames does so before the first beat of
-the next frame, and the flush steps then run without input.
+the next frame, and the flush steps then run without input. A configuration
+packet sent instead abandons the next frame, and the flush steps of the frame
+before then run to their end.

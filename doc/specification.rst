@@ -67,14 +67,18 @@ it is a real row of a frame and its index ``r`` within that frame.
 Row step ``n+1`` starts once every channel due in row step ``n`` has been
 committed and the last of them has started to issue, and once row ``n+1`` has
 started or no further row of the open frame can come before it. That is the
-case when the last frame received is complete or abandoned, and when the row
-in progress is the last row of its frame and started before row step ``n``.
+case when the last frame received is complete or abandoned, and, for the
+first flush step of a frame only, when the row in progress is the last row of
+its frame and started before row step ``n``. Later flush steps wait until the
+frame is complete, so a channel that is first due in them never reads a part
+of the last row that has not arrived.
 The last channel of row step ``n`` therefore still issues while the first
 channel of row step ``n+1`` is committed (see Group scheduler). Row step
 ``n+2`` does not start before that channel has issued its last lane group.
 
-Within a frame, row ``n+1`` is accepted only after row step ``n`` has started
-and the last channel of row step ``n-1`` has issued its last lane group. The
+Row ``n+1`` is accepted only after row step ``n`` has started and the last
+channel of row step ``n-1`` has issued its last lane group, whether or not it
+is the first row of a frame, so at most one row starts in a row step. The
 line buffer thus never runs more than one row ahead of the row step being
 committed. The second condition protects a 7x7 or 9x9 channel of row step
 ``n-1``, which reads row ``n-7`` from the slot that row ``n+1`` takes.
