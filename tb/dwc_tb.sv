@@ -21,6 +21,8 @@ module dwc_tb;
   // section states it: one channel of 3x3, 5x5, 7x7 and 9x9, then the
   // quarter mix. A zero entry has no stated figure and is printed unchecked.
   localparam int FLUSH_LATENCY[5] = '{29, 40, 51, 62, 898};
+  // worst bottom row of each kernel in the quarter mix, 3x3 to 9x9
+  localparam int MIX_LATENCY[4] = '{348, 623, 810, 898};
 
   // stimulus styles
   localparam int PLAIN = 0;
@@ -45,6 +47,7 @@ module dwc_tb;
     logic config_start;
     logic frame_end;
     int frames_before;
+    int pause;
   } beat_t;
 
   typedef struct packed {
@@ -127,6 +130,7 @@ module dwc_tb;
   longint in_beats;
   longint first_data_cycle;
   longint mark_cycle;
+  longint mark_cycles[$];
   longint out_beats;
   longint last_out_cycle;
   longint release_cycle;
@@ -357,8 +361,10 @@ module dwc_tb;
     in_beats++;
     if (!beat.user && first_data_cycle < 0)
       first_data_cycle = cycle;
-    if (beat.mark)
+    if (beat.mark) begin
       mark_cycle = cycle;
+      mark_cycles.push_back(cycle);
+    end
     if (beat.frame_end && beat.frames_before > complete_frames)
       complete_frames = beat.frames_before;
     if (beat.config_start && frame_open && in_flush())
@@ -383,6 +389,7 @@ module dwc_tb;
   always @(posedge clk) begin
     bit in_handshake;
     bit out_handshake;
+    bit pausing;
     cycle = cycle + 1;
     in_handshake = in_tvalid && in_tready;
     out_handshake = out_tvalid && out_tready;
@@ -427,7 +434,8 @@ module dwc_tb;
             refill_armed = 0;
         end
       end
-      if (in_handshake || out_handshake || ready_force_low || in_hold || !busy())
+      if (in_handshake || out_handshake || ready_force_low || in_hold || !busy()
+          || (in_queue.size() != 0 && in_queue[0].pause > 0))
         idle_cycles = 0;
       else
         idle_cycles++;
@@ -446,11 +454,15 @@ module dwc_tb;
     prev_last = out_tlast;
     prev_user = out_tuser;
 
-    // next input beat; fields are random while in_tvalid is low
+    // next input beat; fields are random while in_tvalid is low, and a beat
+    // with a pause waits that many cycles first
     if (in_handshake)
       in_spacing = in_pace - 1;
     if (in_restart || in_handshake || !in_tvalid) begin
-      if (in_queue.size() != 0 && !in_hold && (in_restart || (in_spacing <= 0 && $urandom_range(99) >= in_gap_pct))) begin
+      pausing = in_queue.size() != 0 && in_queue[0].pause > 0 && !in_restart;
+      if (pausing)
+        in_queue[0].pause--;
+      if (!pausing && in_queue.size() != 0 && !in_hold && (in_restart || (in_spacing <= 0 && $urandom_range(99) >= in_gap_pct))) begin
         in_tvalid <= 1'b1;
         in_tdata <= in_queue[0].data;
         in_tlast <= in_queue[0].last;
@@ -533,6 +545,7 @@ module dwc_tb;
     beat.config_start = 1'b0;
     beat.frame_end = 1'b0;
     beat.frames_before = frame_count;
+    beat.pause = 0;
     staged.push_back(beat);
   endfunction
 
@@ -900,6 +913,13 @@ module dwc_tb;
     int step_deducted[5];
     int step_issued[5];
     int step_rows[5];
+    int kernel_worst[4];
+    int kernel_channel[4];
+    int kernel_row[4];
+    int kernel_raw[4];
+    int kernel_deducted[4];
+    int kernel_issued[4];
+    int channel_code;
     longint key;
     longint order[$];
     beat_t last_beat;
@@ -962,6 +982,8 @@ module dwc_tb;
       last_row = -1;
       foreach (step_rows[s])
         step_rows[s] = 0;
+      foreach (kernel_channel[k])
+        kernel_channel[k] = -1;
       foreach (order[i]) begin
         channel = int'((order[i] >> 8) & 255);
         y = int'(order[i] & 255);
@@ -994,6 +1016,15 @@ module dwc_tb;
           step_issued[step] = issued;
         end
         step_rows[step]++;
+        channel_code = code[channel];
+        if (step > 0 && (kernel_channel[channel_code] < 0 || latency > kernel_worst[channel_code])) begin
+          kernel_worst[channel_code] = latency;
+          kernel_channel[channel_code] = channel;
+          kernel_row[channel_code] = y;
+          kernel_raw[channel_code] = raw;
+          kernel_deducted[channel_code] = deducted;
+          kernel_issued[channel_code] = issued;
+        end
         if (step > 0 && latency > case_worst) begin
           case_worst = latency;
           case_row = y;
@@ -1029,6 +1060,21 @@ module dwc_tb;
           $display("latency %s flush step %0d: %0d rows, worst %0d cycles on channel %0d row %0d, %0d less %0d for the further passes of %0d lane groups",
                    name, s, step_rows[s], step_worst[s], step_channel[s], step_row[s], step_raw[s], step_deducted[s],
                    step_issued[s]);
+      end
+
+      // bottom rows of each kernel of the quarter mix
+      for (int k = 0; k < 4 && channels > 1; k++) begin
+        if (kernel_channel[k] < 0) begin
+          fail($sformatf("%s: no bottom row of a %0dx%0d channel left after the last input beat", name, kernel_size(k),
+                         kernel_size(k)));
+          continue;
+        end
+        $display("latency %s %0dx%0d bottom rows: worst %0d cycles on channel %0d row %0d, %0d less %0d for the further passes of %0d lane groups, stated %0d",
+                 name, kernel_size(k), kernel_size(k), kernel_worst[k], kernel_channel[k], kernel_row[k], kernel_raw[k],
+                 kernel_deducted[k], kernel_issued[k], MIX_LATENCY[k]);
+        if (kernel_worst[k] != MIX_LATENCY[k])
+          fail($sformatf("%s: the worst %0dx%0d bottom row takes %0d cycles, where the Pipeline section states %0d", name,
+                         kernel_size(k), kernel_size(k), kernel_worst[k], MIX_LATENCY[k]));
       end
 
       if (FLUSH_LATENCY[mix] == 0)
@@ -1087,8 +1133,9 @@ module dwc_tb;
   task automatic run_rows();
     int code[MAX_CHANNELS];
     int heights[$];
+    int start;
     dwc_layer layer;
-    cycle_limit = 40000;
+    cycle_limit = 100000;
     in_gap_pct = 10;
     ready_low_pct = 10;
     power_on_reset(RESET_CYCLES + $urandom_range(4));
@@ -1131,6 +1178,98 @@ module dwc_tb;
     drain(QUIET_CYCLES);
     if (overlap_rows == 0)
       fail("no output row of a frame left before the flush rows of the frame ahead of it");
+
+    // The first row of a frame arrives while the last row step of the frame
+    // ahead still issues. Without a 9x9 row to stall the input, only the
+    // acceptance rule keeps it from taking the number or the slot of a row
+    // that is still read.
+    in_gap_pct = 0;
+    ready_low_pct = 0;
+    foreach (code[c])
+      code[c] = 0;
+    layer = stage_config(32, 4, code, PLAIN);
+    repeat (2)
+      void'(stage_frame(layer, PLAIN));
+    code[0] = 2;
+    layer = stage_config(1, 8, code, PLAIN);
+    repeat (2)
+      void'(stage_frame(layer, PLAIN));
+    code[0] = 1;
+    layer = stage_config(1, 1, code, PLAIN);
+    repeat (8)
+      void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+
+    // the first beat of each frame one cycle later than in the frame before
+    foreach (code[c])
+      code[c] = 0;
+    layer = stage_config(4, 3, code, PLAIN);
+    for (int gap = 0; gap <= 90; gap++) begin
+      start = staged.size();
+      void'(stage_frame(layer, PLAIN));
+      staged[start].pause = gap;
+    end
+    send_staged();
+    drain(20);
+
+    next_frame_pauses();
+  endtask
+
+  // A flush step of a frame starts only once the row of its number has
+  // started, and the next frame's row 0 takes the number of flush step 1 or,
+  // when flush step 1 began while the last row still arrived, of flush step
+  // 2. With the input paused before row j of the next frame, the rows of
+  // flush steps 1 to j of the frame ahead must all leave, and no row of a
+  // flush step after j+1.
+  task automatic next_frame_pauses();
+    int code[MAX_CHANNELS];
+    int height = 4;
+    int pause = 4000;
+    int ahead;
+    int start;
+    int step;
+    int sent;
+    longint key;
+    dwc_layer layer;
+    dwc_frame frame;
+    foreach (code[c])
+      code[c] = c % 4;
+    layer = stage_config(MAX_CHANNELS, height, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    ahead = frame_count - 1;
+    frame = random_frame(MAX_CHANNELS, height, PLAIN);
+    expect_frame(layer, frame);
+    start = staged.size();
+    stage_frame_beats(frame);
+    for (int row = 1; row <= 2; row++) begin
+      staged[start + ROW_BEATS * MAX_CHANNELS * row].pause = pause;
+      staged[start + ROW_BEATS * MAX_CHANNELS * row].mark = 1'b1;
+    end
+    mark_cycles.delete();
+    send_staged();
+    drain(20);
+    if (mark_cycles.size() != 2)
+      fail("the rows of the next frame after the pauses were not both taken");
+    for (int row = 1; row <= 2 && mark_cycles.size() == 2; row++) begin
+      sent = 0;
+      for (int c = 0; c < MAX_CHANNELS; c++)
+        for (int y = 0; y < height; y++) begin
+          step = y + kernel_half(code[c]) - (height - 1);
+          key = row_key(ahead, c, y);
+          if (step < 1)
+            continue;
+          if (row_cycle[key] < mark_cycles[row - 1])
+            sent++;
+          if (step <= row && row_cycle[key] > mark_cycles[row - 1])
+            fail($sformatf("row %0d of channel %0d (flush step %0d) left only after row %0d of the next frame was taken",
+                           y, c, step, row));
+          if (step > row + 1 && row_cycle[key] < mark_cycles[row - 1])
+            fail($sformatf("row %0d of channel %0d (flush step %0d) left before row %0d of the next frame was taken",
+                           y, c, step, row));
+        end
+      $display("next frame paused before its row %0d: %0d flush rows of the frame ahead had left", row, sent);
+    end
   endtask
 
   // one and 32 channels, mixed kernels, configurations between frames
@@ -1626,11 +1765,73 @@ module dwc_tb;
     drain(20);
   endtask
 
+  // A channel first due in a flush step whose own part of the last row
+  // comes late. Earlier frames leave other data in every slot, so a read of
+  // a row that has not started is seen.
+  task automatic late_rows();
+    int code[MAX_CHANNELS];
+    int start;
+    dwc_layer layer;
+    foreach (code[c])
+      code[c] = 0;
+    code[1] = 1;
+    layer = stage_config(2, 8, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    layer = stage_config(2, 1, code, PLAIN);
+    for (int pause = 40; pause <= 200; pause += 160) begin
+      start = staged.size();
+      void'(stage_frame(layer, PLAIN));
+      staged[start + ROW_BEATS].pause = pause;
+    end
+    send_staged();
+    drain(20);
+
+    // quarter mix of two and three rows, paused before channel 30 of the last row
+    foreach (code[c])
+      code[c] = 0;
+    layer = stage_config(MAX_CHANNELS, 8, code, PLAIN);
+    void'(stage_frame(layer, PLAIN));
+    foreach (code[c])
+      code[c] = c % 4;
+    for (int height = 2; height <= 3; height++) begin
+      layer = stage_config(MAX_CHANNELS, height, code, PLAIN);
+      start = staged.size();
+      void'(stage_frame(layer, PLAIN));
+      staged[start + ROW_BEATS * (MAX_CHANNELS * (height - 1) + 30)].pause = 2000;
+    end
+    send_staged();
+    drain(20);
+  endtask
+
+  // Flush steps of a 7x7 channel with the next frame's rows at full rate. A
+  // flush step waits for nothing but the next row to start, so row n+1
+  // arrives while the 7x7 channel of row step n-1 still reads row n-7 from
+  // the slot that row n+1 takes, unless the input waits for that channel.
+  task automatic lagging_rows();
+    int code[MAX_CHANNELS];
+    dwc_layer layer;
+    code[0] = 2;
+    layer = stage_config(1, 5, code, PLAIN);
+    repeat (2)
+      void'(stage_frame(layer, PLAIN));
+    code[1] = 3;
+    layer = stage_config(2, 8, code, PLAIN);
+    repeat (2)
+      void'(stage_frame(layer, PLAIN));
+    code[0] = 0;
+    code[1] = 2;
+    layer = stage_config(2, 8, code, PLAIN);
+    repeat (2)
+      void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+  endtask
+
   task automatic run_review();
     int parts;
     cycle_limit = 400000;
     if (!$value$plusargs("parts=%h", parts))
-      parts = 'h3f;
+      parts = 'hff;
     power_on_reset(RESET_CYCLES + $urandom_range(4));
     if (parts[0])
       slow_nine();
@@ -1646,6 +1847,10 @@ module dwc_tb;
       stall_refill();
     if (parts[5])
       large_shifts();
+    if (parts[6])
+      late_rows();
+    if (parts[7])
+      lagging_rows();
   endtask
 
   // A frame abandoned after rows full rows and extra beats of the next,
@@ -1696,9 +1901,63 @@ module dwc_tb;
     drain(20);
   endtask
 
+  // Frames of one layer, each abandoned by the header of the next after rows
+  // full rows and extra beats, with the header held back by gap cycles. With
+  // complete_first a complete frame goes ahead of each abandoned one. Each
+  // header must be taken within the same bound as in abandon_case, and a
+  // complete frame after the last one is checked in full.
+  task automatic abandon_sweep(int channels, int height, int code[MAX_CHANNELS], bit complete_first, int rows,
+                               int extra_first, int extra_last, int gap_first, int gap_last);
+    int work = 0;
+    int steps = 2;
+    int limit;
+    int start;
+    int slowest = 0;
+    dwc_layer layer;
+    dwc_frame frame;
+    for (int c = 0; c < channels; c++) begin
+      work += GROUPS * kernel_passes(code[c]);
+      if (complete_first && kernel_half(code[c]) + 2 > steps)
+        steps = kernel_half(code[c]) + 2;
+    end
+    limit = steps * work + 200;
+    abandoned_whole = 0;
+    abandoned_cut = 0;
+    abandoned_missing = 0;
+    layer = stage_config(channels, height, code, PLAIN);
+    for (int extra = extra_first; extra <= extra_last; extra++)
+      for (int gap = gap_first; gap <= gap_last; gap++) begin
+        if (complete_first)
+          void'(stage_frame(layer, PLAIN));
+        frame = random_frame(channels, height, PLAIN);
+        expect_frame(layer, frame);
+        stage_abandoned(layer, frame, rows, extra);
+        start = staged.size();
+        layer = stage_config(channels, height, code, PLAIN);
+        staged[start].pause = gap;
+        mark_cycle = -1;
+        send_staged();
+        while (mark_cycle < 0)
+          @(negedge clk);
+        head_cycle = -1;
+        while (head_cycle < 0 && cycle < mark_cycle + gap + limit)
+          @(negedge clk);
+        if (head_cycle < 0)
+          fail($sformatf("the configuration %0d cycles after a frame abandoned in row %0d after %0d beats was not taken within %0d cycles; in_tready %0d",
+                         gap, rows, extra, limit, in_tready));
+        if (head_cycle - mark_cycle > slowest)
+          slowest = int'(head_cycle - mark_cycle);
+      end
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+    $display("abandon in row %0d after %0d to %0d beats, header after %0d to %0d cycles: configuration taken within %0d cycles of the last data beat; rows %0d whole, %0d cut, %0d left out",
+             rows, extra_first, extra_last, gap_first, gap_last, slowest, abandoned_whole, abandoned_cut, abandoned_missing);
+  endtask
+
   task automatic run_abandon();
     int code[MAX_CHANNELS];
-    cycle_limit = 150000;
+    cycle_limit = 250000;
     in_gap_pct = 10;
     ready_low_pct = 30;
     power_on_reset(RESET_CYCLES + $urandom_range(4));
@@ -1745,6 +2004,35 @@ module dwc_tb;
       abandon_case(channels, 8, code, i / 2, signed_range(2, 5), signed_range(1, ROW_BEATS * channels - 1));
     end
     in_pace = 1;
+
+    // Headers swept over single cycles, with the input at full rate and the
+    // output ready. A channel of the abandoned frame turns ready while a 9x9
+    // or 7x7 channel of the frame ahead issues its flush steps, and the
+    // header meets its pick or its commit.
+    in_gap_pct = 0;
+    ready_low_pct = 0;
+    foreach (code[c])
+      code[c] = 0;
+    code[1] = 3;
+    abandon_sweep(2, 8, code, 1, 1, 1, 1, 0, 8);
+    abandon_sweep(2, 8, code, 1, 1, 2, 8, 0, 0);
+    for (int rows = 4; rows <= 5; rows++)
+      abandon_sweep(2, 8, code, 1, rows, 1, 8, 0, 0);
+    code[1] = 2;
+    for (int rows = 1; rows <= 2; rows++)
+      abandon_sweep(2, 8, code, 1, rows, 2, 2, 0, 11);
+
+    // a 3x3 channel in progress waits for a word of the last row
+    code[0] = 0;
+    abandon_sweep(1, 4, code, 0, 3, 1, 3, 0, 4);
+    in_pace = 4;
+    abandon_sweep(1, 4, code, 0, 3, 1, 3, 0, 0);
+    in_pace = 1;
+
+    // the header over every cycle of a 9x9 channel's issue
+    code[0] = 3;
+    abandon_sweep(1, 8, code, 0, 5, 0, 0, 0, 104);
+
     if (flush_headers == 0)
       fail("no frame was abandoned during the flush steps of the frame ahead of it");
   endtask
