@@ -71,7 +71,7 @@ it was and the rule was written into the Specification or Interface chapter.
    * - R11
      - 31 channels of 3x3 and channel 31 of 9x9, one input beat every four cycles: channel 31 issues last in row step 15, and flush step 16 issues it first, while its row 15 may still be on its way from the staging row to macro 7.
      - critical
-     - Held as built: a channel is not ready while its previous row is still in a staging row, in flush steps too. The rule is now stated in the Specification chapter (Group scheduler).
+     - Held as built: a channel is not ready while its previous row is still in a staging row, in flush steps too. Release 1.1 replaces the rule: each read of an older row still in a staging row waits until its word is written to the slot (Specification, Group scheduler).
      - Testbench run ``review`` (slow input with a 9x9 channel last, and one-channel 9x9 layers)
    * - R12
      - Back-pressure in the cycles of a pending staged write: a lane pipeline held by its clock gates would lose the word that the macro read in the last cycle before the hold.
@@ -91,10 +91,80 @@ it was and the rule was written into the Specification or Interface chapter.
    * - R15
      - A window register of ``LANES+8`` columns refilled with one word a lane group cannot keep the columns that the next group needs, so each 3x3 group would take two cycles; at 6 lanes groups also start off the word boundaries.
      - serious
-     - Held as built: each window row is a 24-column register that shifts by ``LANES`` a group and takes at most one word. An all-3x3 row step takes 359 cycles against 352 ideal.
+     - Held as built: each window row is a 24-column register that shifts by ``LANES`` a group and takes at most one word. An all-3x3 row step took 359 cycles against 352 ideal, and takes 352 in release 1.1, where the next channel is committed behind the last one of the row step before.
      - Testbench run ``review`` (row-step rate of all-3x3 and all-9x9 layers)
    * - R16
      - Requantization rounding, order and field widths left open, so the compiler could round differently from the engine.
      - moderate
      - Held as built: the Interface chapter (Result) gives one bit-exact formula, round half up, offset added before saturation, and now states that ``shift`` is unsigned.
      - Testbench runs ``review`` (shifts 41 to 63) and ``workload``
+
+Release 1.1 changed the row-step transition of the group scheduler to bring
+the bottom rows of a frame to their floor. The changed chapters (Row steps,
+Line buffer, Group scheduler, Abandoned frames, Pipeline, Throughput, and the
+Interface's Abandoned frames, Ordering and Throughput and latency) were
+reviewed once by a reviewer who had only the requirements and those chapters,
+and who worked each case by hand. N1 to N6 were then given directed tests in
+the testbench. Each passed on the RTL as built, so each was a fault of the
+plan's wording, and the chapters were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - 32 channels of 3x3, ``H`` = 4, frames back to back at full rate: the acceptance rule was written for rows within a frame, so frame B's first row could take A's last row number and overwrite A's row ``m`` before row step ``m`` read it; likewise one 7x7 channel overwriting row ``m-7``, and ``H`` = 1.
+     - critical
+     - Wording: the rule applies to every row, the first row of a frame included, and at most one row starts in a row step (Specification, Row steps).
+     - Testbench run ``rows`` (32 channels of 3x3 with ``H`` = 4, one 7x7 channel with ``H`` = 8, eight one-row 5x5 frames, B's first beat swept over 90 cycles)
+   * - N2
+     - Channels of 3x3 and 5x5, ``H`` = 1, with a pause before channel 1's part of the row: a flush step after the first could start while the row still arrived, and channel 1 would read its part from the slot before it came.
+     - serious
+     - Wording: only the first flush step starts before the frame is complete; later flush steps wait for it (Specification, Row steps).
+     - Testbench run ``review`` (pauses of 40 and 200 cycles, quarter mix with ``H`` = 2 and 3 and a 2,000-cycle pause before channel 30)
+   * - N3
+     - A header that abandons a frame in the cycle of a pick: the picked channel would be committed a cycle later and wait for words of a discarded staging row.
+     - serious
+     - Held as built: no channel is committed or started in the abandon cycle, and the pick is cleared.
+     - Testbench run ``abandon`` (header swept over 0 to 8 cycles of gap and after each beat of a row)
+   * - N4
+     - A header while the channel in progress waits for a word: the channel could hang or leave a partial beat in the packer.
+     - moderate
+     - Held as built: the channel ends after its current lane group, and rows of the abandoned frame leave as whole beats only.
+     - Testbench run ``abandon`` (one 3x3 channel, header after beats 1 to 3 of the last row)
+   * - N5
+     - A header just after a lane group issues: a mask taken from the emptied record would zero rows of groups already issued.
+     - moderate
+     - Held as built: the row mask is taken at commit and travels with the channel.
+     - Testbench run ``abandon`` (one 9x9 channel, header swept over the 99 cycles of its issue)
+   * - N6
+     - Frame A, then row 0 of frame B and a long pause: A's later flush steps wait for B's rows, and a source that holds B back until A's output is complete deadlocks.
+     - moderate
+     - Stated in the Interface (Throughput and latency): once the next frame has started, the bottom rows wait on its rows 0 to ``h-1``, and a configuration packet lets them end.
+     - Testbench run ``rows`` (quarter mix, pauses of 4,000 cycles before B's rows 1 and 2)
+   * - N7
+     - Quarter mix at full input rate: about 284 lane groups follow the last beat, not 4, so the bottom rows come about 280 cycles later than the table.
+     - moderate
+     - The Specification (Bottom rows of a frame) states the input timing of its figures: the last beat is sent once the work that does not wait on it has issued.
+     - Testbench run ``latency`` (quarter mix, per kernel)
+   * - N8
+     - The deduction was defined as "each lane group that waits on the beat" in one chapter and "each lane group issued after it" in another.
+     - minor
+     - Defined once in the Interface (Throughput and latency): a lane group waits on a beat when it reads it or follows such a group in the output order.
+     - Testbench run ``latency``
+   * - N9
+     - The plan's formula gives 1.094 at 7 and 10 lanes, not 1.105 and 1.109.
+     - minor
+     - Corrected: lane work alone is 1.094; the row-step barrier of release 1.0 added about 1% (Specification, Throughput).
+     - Document only
+   * - N10
+     - Line buffer and Ordering wording: row ``n-8`` for ``n-7``, a 1,216-cycle row step at 6 lanes, and flush-step channel order.
+     - minor
+     - Reworded.
+     - Document only
+
