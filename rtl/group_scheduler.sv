@@ -306,19 +306,21 @@ module group_scheduler
     for (int s = 0; s < 2; s++) begin
       logic [3:0] next_age;
       logic [3:0] current_age;
+      logic [7:0] written;
+      written = staging_written[s];
       next_age = staging_row[s] - next_step;
       current_age = staging_row[s] - current_step;
       next_older[s] = staging_valid[s] && staging_channel[s] == next_channel
                     && next_age[3] && next_on[next_age[2:0]];
       current_older[s] = staging_valid[s] && staging_channel[s] == current_channel
                        && current_age[3] && current_on[current_age[2:0]];
-      if (next_older[s] && !staging_written[s][0]) begin
+      if (next_older[s] && !written[0]) begin
         prefill_written = 1'b0;
       end
-      if (next_older[s] && !staging_written[s][1]) begin
+      if (next_older[s] && !written[1]) begin
         start_written = 1'b0;
       end
-      if (current_older[s] && !staging_written[s][following_word]) begin
+      if (current_older[s] && !written[following_word]) begin
         current_written = 1'b0;
       end
     end
