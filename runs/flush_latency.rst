@@ -88,7 +88,7 @@ commit ``3d94917``. Latency is counted from the frame's last input beat, less
      -
    * - Cells after synthesis
      - 83,968 (run ``b4``)
-     - 83,932 (run ``b5``)
+     - 83,922 (run ``b5``)
      -
      -
 

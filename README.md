@@ -40,16 +40,28 @@ in commit `f6c509f`, backed by run `b4v`: `make handoff` and `make handoff-check
 
 The record is `runs/release_1.0.1.rst`.
 
+Release 1.1 brings the bottom rows of a frame to the floor of an engine that issues in output order. Its RTL change,
+after the RTL freeze and for the listed miss of release 1.0, is in the group scheduler (commits `f8d1901` and
+`a208b8c`); the changed plan was reviewed once (`doc/design_review.rst`, N1 to N10). Run `b5` is `make signoff` on a
+clean clone of commit `3d94917` beside the locked files. It met timing (setup +5.6 ps at SS,
+hold +8.8 ps at FF) but failed sign-off's clock check: `former/window[53]` is now a port register, 55.8 ps from the
+mean at SS against 46.9 allowed, and 355.8 ps late, over the 350 ps insertion limit (`runs/b5_trial_1.1.rst`). Commit
+`b0e59c9` then changed the scheduler's coding, with no change of function, so that the four-state simulation accepts
+it. Release 1.1 is therefore neither signed off nor tagged; the RTL on main is its candidate.
+
 ## Targets and results
 
-The block is **signed off** (run `b4`, flow and RTL of commit `9e79216`, RTL unchanged since `ec39916`). Timing figures
-come from `signoff run` on the extracted routed block; `make timing` reads the same to 0.1 ps.
+The signed-off block is that of releases 1.0 and 1.0.1 (run `b4`, RTL `ec39916`), and the sign-off rows below are
+run `b4`'s. The RTL on main is the release 1.1 candidate: the testbench rows give its figures, and its first closure,
+run `b5`, is in `runs/b5_trial_1.1.rst`. Timing figures come from `signoff run` on the extracted routed block; `make
+timing` reads the same to 0.1 ps.
 
-| Target | Limit | Measured (run `b4`) | From |
+| Target | Limit | Measured | From |
 |---|---|---|---|
-| Throughput, quarter mix | at most 1.10 | 1.042 (26.401 cycles, 6 lanes) | testbench `workload` |
-| Latency, 3x3, rows of row steps with input | at most 20 cycles | 18 | testbench `latency` |
-| Latency, bottom rows of a frame (flush steps), 3x3 | at most 20 cycles | 38, missed (up to 101 for larger kernels) | testbench `latency` |
+| Throughput, quarter mix | at most 1.10 | 1.038 (26.291 cycles, 6 lanes); 1.042 in release 1.0 | testbench `workload`, commit `837832e` |
+| Latency, 3x3, rows of row steps with input | at most 20 cycles | 18 | testbench `latency`, commit `837832e` |
+| Latency, bottom rows of a frame, one channel | at most 20 cycles | 29 at 3x3, 40, 51 and 62 at 5x5 to 9x9, missed; release 1.0: 38 to 101 | testbench `latency`, commit `837832e` |
+| Latency, bottom rows of a frame, quarter mix | at most 20 cycles | 348, 623, 810 and 898 at 3x3 to 9x9, missed | testbench `latency`, commit `837832e` |
 | Setup, SS, 5% OCV, extracted | 0 ps | +36.1 ps (func), +7,367.0 ps (shift) | `signoff run` |
 | Hold, SS, TT and FF | 0 ps | +29.9, +16.9 and +7.8 ps (func), +7.0 ps at FF (shift) | `signoff run` |
 | Line-buffer read, macro to window register | one cycle, no exception | +185.7 ps at SS, +340.7 ps at FF | `make timing`, `runs/b4_line_buffer_read_*.rpt` |
@@ -82,9 +94,15 @@ stage gives a register that the tree builder hung on a branch net a clock buffer
 clock-pin slew at TT on `lane_reset/rst_local_n`).
 
 Open:
-- Bottom output rows of a frame leave 38 cycles after the last input beat at 3x3; the pipeline gives at least 22 at
-  6 lanes in any issue order (Specification, Pipeline). The 20-cycle bound covers the rows of row steps with input,
-  which meet it (18 cycles).
+- Release 1.1: run `b5` of the new scheduler failed sign-off's port skew on `former/window[53]`, a register that is
+  now reached from a port and whose clock arrives 355.8 ps late at SS. Its path and branch are still to be read, and
+  the release still needs `make signoff` on a clean checkout of main.
+- Bottom output rows of a frame miss the 20-cycle bound: 29 cycles at 3x3 for one channel, which is the floor of an
+  engine that issues in output order (`18 + 11h`: 29, 40, 51, 62). An engine with a reorder buffer could reach
+  `14 + 4(h+1)` (22 to 34), still above 20, and no lane count from 6 to 10 brings 5x5 to 9x9 within it. In the
+  quarter mix the flush steps take 9x9 channels first and the others in channel order, which keeps the output
+  order of release 1.0 and leaves 3x3 to 7x7 above their floors (Specification, Bottom rows of a frame;
+  `runs/flush_latency.rst`). The bound holds for the rows of row steps with input (18 cycles).
 - Mutant survivor `commit_rows[4]` stuck at 1: it changes no port; a check on the macro enables catches it but must
   reach inside the design, which the testbench may not do.
 - CI takes 31 to 47 minutes (placement time varies with the machine's load), over its aim of 20: placement's two timing passes take 91% of placement, and their

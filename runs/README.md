@@ -14,6 +14,7 @@
 | `b4`, release 1.0 | `ec39916` (flow `9e79216`) | GDS, ECO, hand-off, full sign-off: SIGNOFF PASS | +36.1 | 0 | +7.0 at FF (shift), +7.8 at FF (func) | 0 | 0 router; drc passed | 11,651 at the floorplan | `release_1.0.rst`, `b4_*.rpt` |
 | `b4v`, release 1.0.1 views | `ec39916` (flow `f6c509f`) | Liberty views and `make handoff-check` on `b4`'s final database | as `b4` | | | | | as `b4` | `release_1.0.1.rst` |
 | `b4r`, repeat of release 1.0 | `ec39916` (flow of `f692675`) | `make signoff` on a clean checkout beside the locked files: SIGNOFF PASS, lock passed | +36.1 | | +7.8 at FF (func), +7.0 at FF (shift) | | drc passed (SIGNOFF PASS) | | `release_1.0.1.rst` |
+| `b5`, release 1.1 candidate | `3d94917` | GDS, ECO, `signoff run`: clocks failed (port skew of `former/window[53]`) | +5.6 | 0 | +8.8 at FF | 0 | 0 router | | `b5_trial_1.1.rst` |
 
 WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncertainty), with ideal clocks after the placer's
 own repair for the placement rows, and from `signoff run` on the extracted routed block for `b2`. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
