@@ -76,7 +76,7 @@ timing` reads the same to 0.1 ps.
 | Routing | no violation | 0 router violations after the route and the ECO; drc check passed | `signoff run` |
 | Liberty views against the netlist and sign-off | each port within 5 ps | 4.72 ps at SS, 2.19 ps at FF (func); 4.27 and 2.03 ps (test mode) | `make handoff-check`, run `b4v` |
 | Withdrawn memory shape | in no view | no `fakeram_256x128` in the 17 hand-off files (run `b4v`; 11 in `b4`) | own check |
-| CI | about 20 minutes | 2,819 s on commit `888b47e` (placement 2,414 s), 1,847 s on `6843dda`, each from a clean clone with an empty HOME; passed | `.ci/run` |
+| CI | about 20 minutes | 2,492 s on commit `b0e59c9` (placement about 1,870 s) and 2,326 s on `ca0e329`, each from a clean clone with an empty HOME; passed. `a45e0b9` failed on the four-state simulation, which `b0e59c9` fixed | `.ci/run` |
 
 ## Status
 
@@ -105,7 +105,7 @@ Open:
   `runs/flush_latency.rst`). The bound holds for the rows of row steps with input (18 cycles).
 - Mutant survivor `commit_rows[4]` stuck at 1: it changes no port; a check on the macro enables catches it but must
   reach inside the design, which the testbench may not do.
-- CI takes 31 to 47 minutes (placement time varies with the machine's load), over its aim of 20: placement's two timing passes take 91% of placement, and their
+- CI takes 39 to 47 minutes (placement time varies with the machine's load), over its aim of 20: placement's two timing passes take 91% of placement, and their
   single-core buffer sweeps 72% (`runs/placement_time.rst`); they set the placement, so they stay.
 - The insertion delay at SS has 2.9 ps to spare against 350 ps.
 - A stage's content stamp holds its inputs' paths as well as their content, so a build folder used from a checkout
