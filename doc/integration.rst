@@ -129,14 +129,21 @@ is read for min analysis (``read_liberty -min`` in OpenSTA), the plain view
 for max analysis. Uncertainty, port budgets and the tile's drivers come from
 the tile.
 
-The views take ideal edges at every input pin and are written without the
-constraints' driving cell, which the model writer would otherwise count into
-every arc, the clock pin's too (4.7 ps on the clock-to-output arcs at FF of
-run ``b3``). Sign-off's ``BUFx2`` drivers slow the first stage of each input
-path, the clock's as well, so a tile that drives the pins with the same cell
-reads each port within 5 ps of sign-off. In run ``b4`` the largest difference
-was 4.72 ps at SS and 2.19 ps at FF (``func``), 4.27 and 2.03 ps (test mode),
-optimistic on setup and pessimistic on hold at the outputs.
+The views are written without the constraints' driving cell, which the
+model writer would otherwise count into every arc, the clock pin's too (4.7
+ps on the clock-to-output arcs at FF of run ``b3``). Each port arc is instead
+timed at the slew that the constraints' driver, ``BUFx2_ASAP7_75t_R``, gives
+at that pin with the block's own load: a first session of each view reads the
+constraints with their drivers and writes those slews (11 to 34 ps at SS in
+run ``b5v``), and the session that writes the view sets them on the pins
+as input transitions. A tile that drives the pins with the same cell therefore
+reads each port as sign-off does; a tile whose drivers give other slews reads
+the arcs at these. With ideal edges, as in release 1.0.1, the views read a
+port up to 4.72 ps apart from sign-off at SS (run ``b4v``) and 5.49 ps on run
+``b5``'s netlist, optimistic on setup. With the drivers' slews (run ``b5v``,
+the views written again on run ``b5``'s final database) they read every port
+within 1.54 ps of the netlist at SS and 1.46 ps at FF (``func``), 1.49 and
+1.42 ps (test mode), against 5 ps allowed by ``make handoff-check``.
 
 The views of release 1.0 were the model writer's own arcs. Read with the
 tile's 5% derates on the instance and compared port by port with run

@@ -58,7 +58,14 @@ define liberty_rule
 $(DWC_DIR)/dwc_$(1).lib $(DWC_DIR)/dwc_$(1)_min.lib &: $(DWC_DIR)/final.odb $(FLOW_SCRIPTS)/liberty.tcl \
 		$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
 		$(call handoff_libs,$(call corner_tag,$(lastword $(subst _, ,$(1)))))
-	$(FLOW_ENV) ROOT=$(FLOW_ROOT) VIEW_NAME=$(1) VIEW_SEQ_DIR=$(HANDOFF_WORK)/lib $(FLOW_OPENROAD) \
+	@mkdir -p $(HANDOFF_WORK)
+	$(FLOW_ENV) ROOT=$(FLOW_ROOT) VIEW_NAME=$(1) VIEW_SEQ_DIR=$(HANDOFF_WORK)/lib \
+		VIEW_SLEWS_OUT=$(HANDOFF_WORK)/slews_$(1).txt $(FLOW_OPENROAD) \
+		$(FLOW_SCRIPTS)/liberty.tcl > $(FLOW_LOGS)/liberty_$(1)_slews.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/liberty_$(1)_slews.log; exit 1; }
+	@grep '^liberty:' $(FLOW_LOGS)/liberty_$(1)_slews.log
+	$(FLOW_ENV) ROOT=$(FLOW_ROOT) VIEW_NAME=$(1) VIEW_SEQ_DIR=$(HANDOFF_WORK)/lib \
+		VIEW_SLEWS=$(HANDOFF_WORK)/slews_$(1).txt $(FLOW_OPENROAD) \
 		$(FLOW_SCRIPTS)/liberty.tcl > $(FLOW_LOGS)/liberty_$(1).log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/liberty_$(1).log; exit 1; }
 	@grep '^liberty:' $(FLOW_LOGS)/liberty_$(1).log

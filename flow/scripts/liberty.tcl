@@ -31,7 +31,11 @@ read_liberty $lib_dir/fakeram_256x64.lib
 # The mode's constraints, with ideal input edges: write_timing_model counts
 # a port's driving cell into every arc, the clock port's too, and a later
 # set_input_transition does not remove it, so the mode's driving cell is
-# left out while its constraints are read.
+# left out while its constraints are read. With VIEW_SLEWS_OUT set, the
+# session reads them with the driving cells instead, writes the slew that
+# each driver gives at its port, and ends: the port arcs below are timed at
+# those slews (VIEW_SLEWS), so that a tile that drives a pin with the same
+# cell reads the port as sign-off does.
 # The functional view holds test_mode and scan_en at 0, as func.sdc does.
 # The test-mode view holds test_mode at 1, which selects scan_clk at the
 # clock mux, and leaves scan_en free, so that it has scan_en's arcs as well
@@ -40,17 +44,42 @@ set ::clock_tree_built 1
 if {$mode eq "shift"} {
     set ::flow_both_modes 1
 }
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
+set measure [expr {[info exists ::env(VIEW_SLEWS_OUT)] && $::env(VIEW_SLEWS_OUT) ne ""}]
+if {!$measure} {
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+}
 source $::env(ROOT)/constraints/$mode.sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+if {!$measure} {
+    rename set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
+}
 if {$mode eq "shift"} {
     unset ::flow_both_modes
     set_case_analysis 1 [get_ports test_mode]
 }
-set_input_transition 0 [all_inputs]
 read_spef $::env(DWC_DIR)/final.spef
+set slew_properties {slew_max_rise slew_max_fall slew_min_rise slew_min_fall}
+if {$measure} {
+    set handle [open $::env(VIEW_SLEWS_OUT) w]
+    set count 0
+    foreach port [all_inputs] {
+        set values {}
+        foreach property $slew_properties {
+            set value [get_property $port $property]
+            if {![string is double -strict $value] || $value < 0 || $value > 1000} {
+                error "no slew $property at [get_full_name $port]: $value"
+            }
+            lappend values $value
+        }
+        puts $handle [list [get_full_name $port] {*}$values]
+        incr count
+    }
+    close $handle
+    puts "liberty: slews of the constraints' drivers at $count input ports written to $::env(VIEW_SLEWS_OUT)"
+    exit
+}
+set_input_transition 0 [all_inputs]
 set view $::env(DWC_DIR)/dwc_$name.lib
 set model $::env(DWC_DIR)/dwc_${name}_model.lib
 write_timing_model -library_name dwc_$name -cell_name dwc $model
@@ -64,6 +93,29 @@ write_timing_model -library_name dwc_$name -cell_name dwc $model
 # the early view, for min analysis, the earliest ones.
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
+# each input, the clock's too, at the slew of its driver in the constraints
+if {![info exists ::env(VIEW_SLEWS)] || ![file exists $::env(VIEW_SLEWS)]} {
+    error "VIEW_SLEWS does not name a file of port slews"
+}
+set slews_path $::env(VIEW_SLEWS)
+set handle [open $slews_path]
+set slewed 0
+while {[gets $handle line] >= 0} {
+    lassign $line port_name max_rise max_fall min_rise min_fall
+    set port [get_ports -quiet $port_name]
+    if {$port eq ""} {
+        error "$slews_path names $port_name, which the netlist lacks"
+    }
+    set_input_transition -rise -max $max_rise $port
+    set_input_transition -fall -max $max_fall $port
+    set_input_transition -rise -min $min_rise $port
+    set_input_transition -fall -min $min_fall $port
+    incr slewed
+}
+close $handle
+if {$slewed != [llength [all_inputs]]} {
+    error "$slews_path gives $slewed of [llength [all_inputs]] input ports"
+}
 set_clock_uncertainty -setup 0 $clock
 set_clock_uncertainty -hold 0 $clock
 set_input_delay 0 -clock $clock [all_inputs -no_clocks]
