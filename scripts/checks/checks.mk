@@ -9,8 +9,12 @@ CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(CHECKS_VT)" FLOW_SCRIP
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 
 # targets
-UTILIZATION_MIN = 53.5
-UTILIZATION_MAX = 54.5
+# The outline is fixed at RTL freeze from 54% on the frozen netlist (53.5 to
+# 54.5 held then); a netlist changed after it keeps the frozen core, and its
+# utilization may lie within one point of 54%.
+FROZEN_CORE = 232.416 150.120
+UTILIZATION_MIN = 53
+UTILIZATION_MAX = 55
 ASPECT_TARGET = 1.5
 ASPECT_TOLERANCE_PCT = 1
 SLVT_MAX_PCT = 32
@@ -62,7 +66,7 @@ own-checks:
 
 own-utilization:
 	$(call own_run,utilization,UTILIZATION,env $(CHECKS_ENV) CHECK_DB=$(FLOORPLAN_DB) \
-		UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) \
+		UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) FROZEN_CORE="$(FROZEN_CORE)" \
 		$(CHECKS_OPENROAD) $(CHECKS_DIR)/utilization.tcl)
 
 own-aspect:

@@ -4,6 +4,7 @@ run_check utilization {
     set block [open_database CHECK_DB]
     set lowest [setting UTILIZATION_MIN]
     set highest [setting UTILIZATION_MAX]
+    lassign [setting FROZEN_CORE] frozen_width frozen_height
 
     set cell_area 0.0
     set cell_count 0
@@ -24,6 +25,15 @@ run_check utilization {
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     if {$cell_count == 0 || $macro_count == 0 || $core_area <= 0} {
         error "no cells, macros or core in the database"
+    }
+
+    # The outline is fixed at RTL freeze, so the core must be the frozen
+    # one, and the utilization follows the netlist within the band.
+    set width [microns [$core dx]]
+    set height [microns [$core dy]]
+    puts [format "utilization: core %.3f x %.3f um, frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+    if {abs($width - $frozen_width) > 0.0005 || abs($height - $frozen_height) > 0.0005} {
+        miss [format "core %.3f x %.3f um is not the frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
     }
 
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
