@@ -156,80 +156,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
-# delay buffers against the deepest branch
-# The tree builder pads shallow branches with delay buffers of about 18 ps
-# to meet the deepest one, and overshoots. The deepest branch without a
-# delay buffer sets the target, and a delay buffer is taken off again
-# wherever the latest sink below it lies more than half its delay beyond
-# that target.
-proc clock_driver {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    foreach pin {A CLK} {
-        set input [$inst findITerm $pin]
-        if {$input ne "NULL" && [$inst findITerm [expr {$pin eq "A" ? "Y" : "GCLK"}]] ne "NULL"} {
-            return [list $inst [$input getNet]]
-        }
-    }
-    return ""
-}
-
+# delay buffers against the deepest branch, on placement wires
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-set_case_analysis 0 [get_ports test_mode]
-set removed 0
-while {1} {
-    estimate_parasitics -placement
-    set target 0
-    set below {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set latency [get_property $pin arrival_max_rise]
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        set padded 0
-        while {[set step [clock_driver $net]] ne ""} {
-            lassign $step inst net
-            if {[string match delaybuf* [$inst getName]]} {
-                set padded 1
-                dict lappend below [$inst getName] $latency
-            }
-        }
-        if {!$padded} { set target [expr {max($target, $latency)}] }
-    }
-    set over {}
-    dict for {name latencies} $below {
-        set pad [$block findInst $name]
-        set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] -
-                         [get_property [get_pins $name/A] arrival_max_rise]}]
-        if {[tcl::mathfunc::max {*}$latencies] - $delay / 2 > $target} { lappend over $pad }
-    }
-    puts [format "cts: deepest branch without delay buffers %.1f ps, %d delay buffers beyond it" $target [llength $over]]
-    if {![llength $over]} break
-
-    # nearest the root first, one on each path a round
-    set taken {}
-    foreach pad $over {
-        set net [[$pad findITerm A] getNet]
-        set upper 0
-        while {[set step [clock_driver $net]] ne ""} {
-            lassign $step inst net
-            if {[lsearch -exact $over $inst] >= 0} { set upper 1 }
-        }
-        if {$upper} continue
-        set in_net [[$pad findITerm A] getNet]
-        set out_net [[$pad findITerm Y] getNet]
-        foreach iterm [$out_net getITerms] {
-            if {[$iterm getInst] eq $pad} continue
-            $iterm disconnect
-            $iterm connect $in_net
-        }
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $out_net
-        incr removed
-    }
-}
-unset_case_analysis [get_ports test_mode]
-puts "cts: $removed delay buffers taken off"
+trim_delay_buffers {estimate_parasitics -placement} {} {}
 
 estimate_parasitics -placement
 report_clock_skew
