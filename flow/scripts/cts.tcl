@@ -42,8 +42,40 @@ puts "cts: $faster clock mux and gate cells moved to SLVT"
 # registers are therefore cloned, each clone with the same clock, enable
 # and test inputs, and the registers are shared out along the longer side
 # of their box, each clone placed at the centre of its share.
+# A share, or a gate's whole set, that spans more than 30 um is split again
+# at its widest gap along its longer side, wherever that gap is 10 um or
+# more: in run b5 the last share of a requantizer's product gate held 8
+# registers placed 30 um beyond the others, among the other requantizer's,
+# and the subtree that reached them from the clone between the two groups
+# was the deepest branch of the tree.
 set gate_limit 64
+set share_reach 30.0
+set share_gap 10.0
+proc gap_split {group reach gap} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $group] < 2} { return [list $group] }
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= $reach * $dbu} { return [list $group] }
+    set index [expr {$dx >= $dy ? 1 : 2}]
+    set group [lsort -integer -index $index $group]
+    set widest 0
+    set at 0
+    for {set i 1} {$i < [llength $group]} {incr i} {
+        set step [expr {[lindex $group $i $index] - [lindex $group [expr {$i - 1}] $index]}]
+        if {$step > $widest} {
+            set widest $step
+            set at $i
+        }
+    }
+    if {$widest < $gap * $dbu} { return [list $group] }
+    return [concat [gap_split [lrange $group 0 [expr {$at - 1}]] $reach $gap] \
+                   [gap_split [lrange $group $at end] $reach $gap]]
+}
 set clones 0
+set gap_splits 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -53,7 +85,6 @@ foreach gate [$block getInsts] {
         lassign [$iterm getAvgXY] found x y
         lappend loads [list $iterm $x $y]
     }
-    if {[llength $loads] <= $gate_limit} continue
 
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
@@ -62,8 +93,16 @@ foreach gate [$block getInsts] {
     set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
     set parts [expr {([llength $loads] + $gate_limit - 1) / $gate_limit}]
     set share [expr {([llength $loads] + $parts - 1) / $parts}]
+    set groups {}
     for {set part 0} {$part < $parts} {incr part} {
-        set group [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+        set pieces [gap_split [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] \
+            $share_reach $share_gap]
+        incr gap_splits [expr {[llength $pieces] - 1}]
+        lappend groups {*}$pieces
+    }
+    if {[llength $groups] == 1} continue
+    set part 0
+    foreach group $groups {
         set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
         set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]] / [llength $group])}]
         set driver $gate
@@ -84,8 +123,10 @@ foreach gate [$block getInsts] {
         }
         $driver setLocation $x $y
         $driver setPlacementStatus PLACED
+        incr part
     }
 }
+puts "cts: $gap_splits shares split at a gap"
 puts "cts: $clones clock gate clones"
 
 # memory clock drivers
@@ -129,8 +170,12 @@ puts "cts: $count memory clock drivers"
 # tree at the centre of the sinks, so the mux output runs to the centre as
 # the trunk, and every leaf net below it, gated or free, is balanced.
 # Tree buffers are SLVT, which takes about 40 ps off the insertion delay;
-# they are a few hundred cells of the SLVT share.
-set buffers [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
+# they are a few hundred cells of the SLVT share. They are BUFx12f and
+# BUFx16f only: in run b5 a BUFx8 leaf buffer took 41 ps to the window
+# former's gate, and with the weaker sizes left out the global-route estimate
+# of that branch fell from 391 to 356 ps, and of the whole tree from 299-391
+# to 288-362 ps.
+set buffers [list BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load

@@ -97,11 +97,6 @@ foreach net $trunk {
 
 # repair with global-route parasitics
 set_propagated_clock [all_clocks]
-
-# delay buffers against the deepest branch again, on the routed wires, each
-# round's removals routed again before the next is judged
-trim_delay_buffers {estimate_parasitics -global_routing} {global_route -start_incremental} \
-    {global_route -end_incremental}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
