@@ -23,12 +23,10 @@ proc trunk_nets {} {
 # to meet the deepest one, and overshoots. The deepest branch without a
 # delay buffer sets the target, and a delay buffer is taken off again
 # wherever the latest sink below it lies more than half its delay beyond
-# that target. The tree stage judges this on placement wires; the global
-# route stage judges it again on the routed wires, since a branch whose
-# nets the router lengthens (run b5: the window former's gate, 17 ps later
-# than estimated while most branches came out earlier) can otherwise end
-# beyond the insertion limit. estimate is the command that sets the
-# parasitics; before_edit and after_edit wrap each round's removals.
+# that target, on placement wires. estimate is the command that sets the
+# parasitics; before_edit and after_edit wrap each round's removals. Run
+# after global route (on run b5's database), the removals left their nets
+# on the estimator's list, and the next repair stopped (EST-0104).
 proc clock_driver {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
