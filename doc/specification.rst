@@ -473,11 +473,15 @@ Below the root the tree builder balances one tree over three kinds of sink:
 the clock gates, a BUFx12f driver beside each memory's clock pin, and the
 leaf clusters of the free registers (at most 16 within 25 um). The wrappers'
 RVT clock gates and mux are moved to SLVT ahead of the tree, and every tree
-buffer is SLVT.
+buffer is an SLVT BUFx12f or BUFx16f: with BUFx8 leaf buffers, a gate's
+branch whose registers spread 30 um from it came out 21 ps later than its
+estimate once routed (run ``b5``).
 
 A clock gate with more than 64 registers is cloned before the tree is built,
 each clone on the same clock, enable and test enable and placed at the centre
-of its share of the registers. Below a gate of up to 64 registers the tree
+of its share of the registers. A share, or a gate's whole set, that spans more
+than 30 um is split again at its widest gap where that gap is 10 um or more,
+so that no clone sits between two distant groups of registers. Below a gate of up to 64 registers the tree
 has two levels, where a gate of 184 or 258 registers took three. The tree
 builder pads each shallower branch with delay buffers of about 18 ps and can
 overshoot by one, so a delay buffer is taken off again wherever the latest
