@@ -203,3 +203,61 @@ Fixes, each tried on run ``b5``'s databases
   estimator's list and the next repair stopped (``EST-0104 inconsistent
   parasitics state``); removed by the resizer, a rerouted branch came out at
   397 ps, since a delay buffer on a long net also repeats it.
+
+Trials of the tree on run ``b5``'s resized database
+----------------------------------------------------
+
+Each trial ran the stages from the clock tree to global route at 4 threads
+from ``b5``'s resized database, with the flow scripts of the trial. Latencies
+are late arrivals at SS in mode ``func``, derates included, with placement
+parasitics after the tree and global-route parasitics after global route, so
+they are estimates. ``b5``'s own global-route database read 299.3 to 391.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Deepest branch without delay buffers, after the tree (ps)
+     - Tree at global route (ps)
+   * - e1
+     - delay buffers judged again at global route, removed by hand
+     - 364.2
+     - stopped: ``EST-0104 inconsistent parasitics state`` in the repair
+   * - e3
+     - as e1, removed through the resizer (``remove_buffers``)
+     - 364.2
+     - the deepest branch without delay buffers rose to 397.3 ps
+   * - e2
+     - tree buffers BUFx12f and BUFx16f only
+     - 366.3
+     - 287.5 to 361.7
+   * - e4
+     - as e2, with a gate's share split at its widest gap of 10 um or more
+       where it spans over 30 um (the flow from commit ``6785d6a``)
+     - 360.1
+     - 287.1 to 362.4
+   * - e5
+     - as e4, a share over 30 um split at its middle where it has no gap
+       (200 gate clones, against 122)
+     - 370.0
+     - not run
+   * - e6
+     - as e4, each gate's own root buffer taken out and the gate made an
+       ICGx5
+     - 358.4
+     - not run: an ICGx5 drove its branch buffers 54 ps across 16 um
+   * - e8
+     - as e4, delay buffers named inside a module (``results/delaybuf_0_clk``)
+       also counted by the trim
+     - 360.1, the same tree
+     - not run
+
+The trunk's two BUFx12f repeaters made BUFx16f on e4's global-route
+database read 4 ps later once the parasitics were estimated again; without
+that estimate the timer read 34 ps earlier, from nets left without
+parasitics. e4 was taken into the flow. After its tree the deepest branch
+without delay buffers is a gate of the result stage
+(``results/head_half[0]``); at global route the latest sinks are those of a
+window-former gate, whose registers lie in a strip 120 um long between the
+memory rows, shared by two clones of 60 um each.
