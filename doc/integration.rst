@@ -7,9 +7,11 @@ stream on the west edge, sends its output stream from the east edge and is
 clocked from the southwest corner. Its supply pins are M9 straps, which the
 tile's M9 straps overlay.
 
-Figures name the run that made them. Run ``b4`` is the signed-off run of
-release 1.0, and run ``b4v`` its views written again for release 1.0.1; runs ``b2`` and ``b3`` are earlier routed runs that are not
-signed off. Each run's figures come from its final database with
+Figures name the run that made them. Run ``b6`` is the signed-off run of
+release 1.1. Run ``b4`` is the signed-off run of release 1.0, and run
+``b4v`` its views written again for release 1.0.1. Runs ``b2``, ``b3`` and
+``b5`` are routed runs that are not signed off, and run ``b5v`` is ``b5``'s
+views written again with the flow of release 1.1. Each run's figures come from its final database with
 extracted parasitics and from its ``signoff run``. The memories have a typical timing view only, so
 every timing figure through them is an estimate.
 
@@ -143,7 +145,9 @@ port up to 4.72 ps apart from sign-off at SS (run ``b4v``) and 5.49 ps on run
 ``b5``'s netlist, optimistic on setup. With the drivers' slews (run ``b5v``,
 the views written again on run ``b5``'s final database) they read every port
 within 1.54 ps of the netlist at SS and 1.46 ps at FF (``func``), 1.49 and
-1.42 ps (test mode), against 5 ps allowed by ``make handoff-check``.
+1.42 ps (test mode), against 5 ps allowed by ``make handoff-check``; run
+``b6``'s views, of release 1.1, within 1.42 and 1.35 ps (``func``), 1.38 and
+1.31 ps (test mode).
 
 The views of release 1.0 were the model writer's own arcs. Read with the
 tile's 5% derates on the instance and compared port by port with run
@@ -165,8 +169,33 @@ kit's ``SEQ`` Liberty files without the ``when`` condition on the clock
 gates' clock arcs. With the stock files OpenSTA leaves every register behind
 a gate whose enable is held at 1 untimed, and in mode ``shift`` of run ``b2``
 it timed 1,435 of 22,303 endpoints. ``make handoff-check`` reads the views in
-exactly this way in a fresh ``sta`` session for each mode and corner. In run
-``b4`` every endpoint agreed with sign-off within 0.005 ps:
+exactly this way in a fresh ``sta`` session for each mode and corner. In runs
+``b6`` (release 1.1) and ``b4`` (release 1.0) every endpoint agreed with
+sign-off within 0.005 ps:
+
+.. list-table:: Stand-alone timing of run ``b6`` against sign-off
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup worst
+     - Hold worst
+     - Failing endpoints
+   * - ``func`` SS
+     - 1.48 ps
+     - 29.06 ps
+     - 0
+   * - ``func`` FF
+     - 267.80 ps
+     - 11.08 ps
+     - 0
+   * - ``shift`` SS
+     - 7,402.96 ps
+     - 28.11 ps
+     - 0
+   * - ``shift`` FF
+     - 7,647.69 ps
+     - 11.08 ps
+     - 0
 
 .. list-table:: Stand-alone timing of run ``b4`` against sign-off
    :header-rows: 1
@@ -603,6 +632,14 @@ and 80 ps, to balance with the neighbouring engines.
      - Insertion delay
      - Skew
      - Latest sink
+   * - Run ``b6``, SS
+     - 341.1 ps
+     - 71.9 ps
+     - ``former/window[641]$_DFF_P_``
+   * - Run ``b6``, FF
+     - 237.1 ps
+     - 58.7 ps
+     - ``former/read_slot_select[62]$_SDFF_PN0_``
    * - Run ``b4``, SS
      - 347.1 ps
      - 63.8 ps
@@ -631,7 +668,12 @@ and 80 ps, to balance with the neighbouring engines.
 Run ``b2`` missed the insertion limit at SS and the skew limit at both
 corners. Run ``b3``'s tree, with the memories as sinks of the balanced tree,
 meets both limits at both corners, with 1.2 ps to spare on insertion at SS,
-and run ``b4``'s with 2.9 ps. The tile should balance to run ``b4``'s figures.
+and run ``b4``'s with 2.9 ps. Run ``b5``, the first build of release 1.1's
+RTL with run ``b4``'s flow, missed both at SS (382.1 and 103.8 ps) and skew at
+FF (80.2 ps); run ``b6``, with the tree's weaker buffers left out and the
+gates' shares split at their gaps, has 8.9 ps to spare on insertion at SS.
+A tile with release 1.1 should balance to run ``b6``'s figures, and one with
+release 1.0 or 1.0.1 to run ``b4``'s.
 
 Port budgets
 ------------
@@ -679,6 +721,26 @@ that register.
      - Early arrival
      - Late arrival
      - Mean of all registers
+   * - Run ``b6``, ``func``, SS
+     - ``requantizers[0].unit/partial[83]$_DFF_P_``
+     - 265.09 ps
+     - 309.87 ps
+     - 287.48 ps
+   * - Run ``b6``, ``func``, FF
+     - ``output_stream/partial[28]$_DFF_P_``
+     - 178.65 ps
+     - 208.28 ps
+     - 193.47 ps
+   * - Run ``b6``, ``shift``, SS
+     - ``requantizers[0].unit/partial[83]$_DFF_P_``
+     - 267.29 ps
+     - 313.02 ps
+     - 290.16 ps
+   * - Run ``b6``, ``shift``, FF
+     - ``output_stream/partial[28]$_DFF_P_``
+     - 180.00 ps
+     - 210.36 ps
+     - 195.18 ps
    * - Run ``b4``, ``func``, SS
      - ``output_stream/queue[31]$_DFF_P_``
      - 268.14 ps

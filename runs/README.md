@@ -14,10 +14,13 @@
 | `b4`, release 1.0 | `ec39916` (flow `9e79216`) | GDS, ECO, hand-off, full sign-off: SIGNOFF PASS | +36.1 | 0 | +7.0 at FF (shift), +7.8 at FF (func) | 0 | 0 router; drc passed | 11,651 at the floorplan | `release_1.0.rst`, `b4_*.rpt` |
 | `b4v`, release 1.0.1 views | `ec39916` (flow `f6c509f`) | Liberty views and `make handoff-check` on `b4`'s final database | as `b4` | | | | | as `b4` | `release_1.0.1.rst` |
 | `b4r`, repeat of release 1.0 | `ec39916` (flow of `f692675`) | `make signoff` on a clean checkout beside the locked files: SIGNOFF PASS, lock passed | +36.1 | | +7.8 at FF (func), +7.0 at FF (shift) | | drc passed (SIGNOFF PASS) | | `release_1.0.1.rst` |
-| `b5`, release 1.1 candidate | `3d94917` | GDS, ECO, `signoff run`: clocks failed (port skew of `former/window[53]`) | +5.6 | 0 | +8.8 at FF | 0 | 0 router | | `b5_trial_1.1.rst` |
+| `b5`, release 1.1 candidate | `3d94917` | GDS, ECO, `signoff run`: clocks failed (port skew of `former/window[53]`); own checks failed (clock insertion 382.1 ps, skew 103.8 ps, utilization band, four-state), hand-off check failed (5.49 ps) | +5.6 | 0 | +8.8 at FF | 0 | 0 router | 12,579 (sign-off) | `b5_trial_1.1.rst` |
+| `b5v`, views of `b5` with the flow of `527c229` | `3d94917` | Liberty views and `make handoff-check` on `b5`'s final database: passed, 1.54 ps at most | as `b5` | | | | | as `b5` | `b5_trial_1.1.rst`, `b5v_handoff_check.txt` |
+| Tree trials e1 to e8 on `b5`'s resized database | flows of this session | clock tree to global route, 4 threads | e4: +11.7 at global route | 0 | e4: +10.2 at global route | | | | `b5_trial_1.1.rst` |
+| `b6`, release 1.1 | `b0e59c9` (flow `9d1043e`) | `make signoff` on a clean clone beside the locked files: GDS, ECO, hand-off, own checks; `signoff run` failed only on record, `--record` run SIGNOFF PASS | +1.5 | 0 | +11.1 at FF (func and shift) | 0 | 0 router; drc passed | 12,601 (sign-off) | `release_1.1.rst`, `b6_*.rpt` |
 
 WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncertainty), with ideal clocks after the placer's
 own repair for the placement rows, and from `signoff run` on the extracted routed block for `b2`. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
 `placed_6lanes.png` is the placement of the 6-lane run with reset stages. The `7bd25d1` row ran from a clean checkout with an
 empty HOME, as CI runs (synthesis 161 s, scan 11 s, floorplan 9 s, grid 49 s, placement 1,618 s at 8 threads).
-`routed_dwc.png` is the routed block of run `b2`. `signoff.csv` holds the figures of run `b4`'s sign-off, written by `signoff run --record` on its build. `routed_b4.png`, `units_b4.png` and `congestion_b4.png` are pictures of run `b4`.
+`routed_dwc.png` is the routed block of run `b2`. `signoff.csv` holds the figures of run `b6`'s sign-off (release 1.1), written by `signoff run --record` on its build; until commit `4d373eb` it held run `b4`'s. `routed_b4.png`, `units_b4.png` and `congestion_b4.png` are pictures of run `b4`, and `routed_b6.png` and `units_b6.png` of run `b6`, written by the flow's final stage.
