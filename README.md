@@ -6,12 +6,12 @@ requantizes to INT8 and sends the result on a second 128-bit stream. It is one f
 clocked at 1,066 MHz (938 ps), with six lanes of nine multipliers, a line buffer of eight 256x64 SRAM
 macros and a coefficient store of two more.
 
-<img src="runs/units_b4.png" width="480" alt="Placed units of run b4">
+<img src="runs/units_b6.png" width="480" alt="Placed units of run b6">
 
-Run `b4` by unit: line buffer (blue) and coefficient store (purple), with their macros in two rows on the west side;
-window former and tap select (green) between the memory rows; lanes (orange); FIFO and requantizers (red); I/O
-(teal); control and clock (grey). The routed layout is `runs/routed_b4.png` and the congestion of its global route
-`runs/congestion_b4.png`.
+Run `b6` (release 1.1) by unit: line buffer (blue) and coefficient store (purple), with their macros in two rows on
+the west side; window former and tap select (green) between the memory rows; lanes (orange); FIFO and requantizers
+(red); I/O (teal); control and clock (grey). Its routed layout is `runs/routed_b6.png`; run `b4`'s (release 1.0) are
+`runs/units_b4.png`, `runs/routed_b4.png` and the congestion of its global route `runs/congestion_b4.png`.
 
 ## Releases
 
@@ -35,55 +35,67 @@ in commit `f6c509f`, backed by run `b4v`: `make handoff` and `make handoff-check
   `scan_in`, `scan_en` and `scan_out` arcs.
 - `make handoff-check` compares every port of each view with the netlist's timing and every output with sign-off,
   within 5 ps: largest 4.72 ps (run `b4v`).
-- The stand-alone SDCs describe their own mode; `runs/signoff.csv` holds run `b4`'s figures (`signoff run
+- The stand-alone SDCs describe their own mode; `runs/signoff.csv` then held run `b4`'s figures (`signoff run
   --record`, `SIGNOFF PASS`, `lock` passed).
 
 The record is `runs/release_1.0.1.rst`.
 
-Release 1.1 brings the bottom rows of a frame to the floor of an engine that issues in output order. Its RTL change,
-after the RTL freeze and for the listed miss of release 1.0, is in the group scheduler (commits `f8d1901` and
-`a208b8c`); the changed plan was reviewed once (`doc/design_review.rst`, N1 to N10). Run `b5` is `make signoff` on a
-clean clone of commit `3d94917` beside the locked files. It met timing (setup +5.6 ps at SS,
-hold +8.8 ps at FF) but failed sign-off's clock check: `former/window[53]` is now a port register, 55.8 ps from the
-mean at SS against 46.9 allowed, and 355.8 ps late, over the 350 ps insertion limit (`runs/b5_trial_1.1.rst`). Commit
-`b0e59c9` then changed the scheduler's coding, with no change of function, so that the four-state simulation accepts
-it. Release 1.1 is therefore neither signed off nor tagged; the RTL on main is its candidate.
+Release 1.1 (tag `v1.1`) brings the bottom rows of a frame to the floor of an engine that issues in output order. Its
+RTL change, after the RTL freeze and for the listed miss of release 1.0, is in the group scheduler (commits `f8d1901`
+and `a208b8c`, and `b0e59c9`, a change of coding only); the changed plan was reviewed once (`doc/design_review.rst`,
+N1 to N10). It is backed by run `b6`: `make signoff` on a clean clone beside the locked files with an empty `build/`,
+at 8 threads. The clone of `6dc3398` built synthesis to placement and was brought to `9d1043e` before the clock
+tree, whose flow every later stage ran; no input of synthesis to placement differs between the two. `signoff run`
+ended in `SIGNOFF FAIL dwc: 28 passed; failed: record`, the record check failing as it must once figures move, so
+`make signoff` ended in `failed: signoff`; its hand-off check, own checks and scan shift passed. `signoff run --record` on
+the same build then wrote `runs/signoff.csv` and ended in `SIGNOFF PASS dwc: 28 passed`, and a plain `signoff run`
+with that file committed (`4d373eb`) ended in `SIGNOFF PASS dwc: 29 passed` (not applicable: frozen, antenna, rebuilt,
+levels, faults), `record` among them, as did `signoff run --release` on that build, with nothing open. The record is
+`runs/release_1.1.rst`.
+
+Run `b5`, the first build of the new RTL with release 1.0's flow (`runs/b5_trial_1.1.rst`), met timing but missed
+the clock: 382.1 ps of insertion and 103.8 ps of skew at SS, and a port register 55.8 ps from the mean. The flow of
+release 1.1 leaves the weaker buffers out of the tree and splits a clock gate's registers at their gaps (insertion
+341.1 ps in `b6`), times the Liberty views at the slews of the constraints' drivers (every port within 1.42 ps of
+the netlist, where ideal edges read 5.49 ps on `b5`), and holds the utilization on the frozen outline within one
+point of 54% (53.45% on the new netlist).
 
 ## Targets and results
 
-The signed-off block is that of releases 1.0 and 1.0.1 (run `b4`, RTL `ec39916`), and the sign-off rows below are
-run `b4`'s. The RTL on main is the release 1.1 candidate: the testbench rows give its figures, and its first closure,
-run `b5`, is in `runs/b5_trial_1.1.rst`. Timing figures come from `signoff run` on the extracted routed block; `make
-timing` reads the same to 0.1 ps.
+The rows below are release 1.1's: the testbench rows from the RTL on main, the sign-off rows from run `b6`, built
+from commit `9d1043e`, whose RTL and flow main still has. Release 1.0's figures (run `b4`) are in
+`runs/release_1.0.rst` and `runs/release_1.1.rst`. Timing figures come from `signoff run` on the extracted routed
+block; `make timing` reads the same to 0.1 ps.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | Throughput, quarter mix | at most 1.10 | 1.038 (26.291 cycles, 6 lanes); 1.042 in release 1.0 | testbench `workload`, commit `837832e` |
 | Latency, 3x3, rows of row steps with input | at most 20 cycles | 18 | testbench `latency`, commit `837832e` |
-| Latency, bottom rows of a frame, one channel | at most 20 cycles | 29 at 3x3, 40, 51 and 62 at 5x5 to 9x9, missed; release 1.0: 38 to 101 | testbench `latency`, commit `837832e` |
-| Latency, bottom rows of a frame, quarter mix | at most 20 cycles | 348, 623, 810 and 898 at 3x3 to 9x9, missed | testbench `latency`, commit `837832e` |
-| Setup, SS, 5% OCV, extracted | 0 ps | +36.1 ps (func), +7,367.0 ps (shift) | `signoff run` |
-| Hold, SS, TT and FF | 0 ps | +29.9, +16.9 and +7.8 ps (func), +7.0 ps at FF (shift) | `signoff run` |
-| Line-buffer read, macro to window register | one cycle, no exception | +185.7 ps at SS, +340.7 ps at FF | `make timing`, `runs/b4_line_buffer_read_*.rpt` |
-| Clock insertion delay | at most 350 ps | 347.1 ps at SS, 238.2 ps at FF | own clock check on the final database |
-| Clock skew | at most 80 ps | 63.8 ps at SS, 52.0 ps at FF | as above |
-| Clock-pin slew at TT | at most 60 ps | 41.4 ps | `signoff run`, clocks |
-| Slew at SS | at most 320 ps | 315.7 ps | `signoff run`, electrical |
-| IR drop | at most 3% | 2.08% on VSS, 1.10% on VDD | `signoff run`, ir |
-| SLVT share | at most 32% | 25.94% | own check |
-| Hold buffers | none | 2,542 after the tree, 23 at global route, 47 in the ECO | stage logs |
-| Utilization at the floorplan | 54% | 53.52% (frozen die 236.736 x 157.824 um) | own check |
-| Routing | no violation | 0 router violations after the route and the ECO; drc check passed | `signoff run` |
-| Liberty views against the netlist and sign-off | each port within 5 ps | 4.72 ps at SS, 2.19 ps at FF (func); 4.27 and 2.03 ps (test mode) | `make handoff-check`, run `b4v` |
-| Withdrawn memory shape | in no view | no `fakeram_256x128` in the 17 hand-off files (run `b4v`; 11 in `b4`) | own check |
-| CI | about 20 minutes | 2,492 s on commit `b0e59c9` (placement about 1,870 s) and 2,326 s on `ca0e329`, each from a clean clone with an empty HOME; passed. `a45e0b9` failed on the four-state simulation, which `b0e59c9` fixed | `.ci/run` |
+| Latency, bottom rows of a frame, one channel | at most 20 cycles | 29 at 3x3, 40, 51 and 62 at 5x5 to 9x9, missed, each at the floor of issue in output order (`18 + 11h`); release 1.0: 38 to 101 | testbench `latency`, commit `837832e` |
+| Latency, bottom rows of a frame, quarter mix | at most 20 cycles | 348, 623, 810 and 898 at 3x3 to 9x9, missed; in-order floors 106, 458, 722 and 898, which 3x3 to 7x7 stay above because the flush steps keep the channel order | testbench `latency`, commit `837832e` |
+| Setup, SS, 5% OCV, extracted | 0 ps | +1.5 ps (func), +7,403.0 ps (shift); release 1.0: +36.1 ps | `signoff run`, run `b6` |
+| Hold, SS, TT and FF | 0 ps | +29.1, +19.0 and +11.1 ps (func), +11.1 ps at FF (shift) | `signoff run`, run `b6` |
+| Line-buffer read, macro to window register | one cycle, no exception | +175.4 ps at SS, +329.6 ps at FF | `make timing`, `runs/b6_line_buffer_read_*.rpt` |
+| Clock insertion delay | at most 350 ps | 341.1 ps at SS, 237.1 ps at FF; release 1.0: 347.1 ps at SS | own clock check on run `b6`'s final database |
+| Clock skew | at most 80 ps | 71.9 ps at SS, 58.7 ps at FF | as above |
+| Clock-pin slew at TT | at most 60 ps | 29.8 ps | `signoff run`, clocks, run `b6` |
+| Slew at SS | at most 320 ps | 312.3 ps | `signoff run`, electrical, run `b6` |
+| IR drop | at most 3% | 1.67% on VSS, 1.24% on VDD | `signoff run`, ir, run `b6` |
+| SLVT share | at most 32% | 23.84% | own check, run `b6` |
+| Hold buffers | none | 2,626 after the tree, 12 at global route, 18 in the ECO | stage logs, run `b6` |
+| Utilization at the floorplan | 54% at RTL freeze | 53.45% on release 1.1's netlist, frozen die 236.736 x 157.824 um (53.52% in release 1.0) | own check, run `b6` |
+| Routing | no violation | 0 router violations after the route and the ECO; drc check passed | `signoff run`, run `b6` |
+| Liberty views against the netlist and sign-off | each port within 5 ps | 1.42 ps at SS, 1.35 ps at FF (func); 1.38 and 1.31 ps (test mode); release 1.0.1: 4.72 ps | `make handoff-check`, run `b6` |
+| Withdrawn memory shape | in no view | no `fakeram_256x128` in the 17 hand-off files | own check, run `b6` |
+| CI | about 20 minutes | 2,223 s on commit `735bf2c` from a clean clone with an empty HOME, passed; 2,492 s on `b0e59c9` | `.ci/run` |
 
 ## Status
 
 Closed: the closure of every sign-off miss (timing correlation, clock tree, setup, hold and the ECO stage in the
 chain, electrical, DRC), the hand-off views with their timing check, the acceptance figures of one `make signoff`
-run, the integration notes, release 1.0, and release 1.0.1 (Liberty views set from the block's timing, test-mode
-views, their check, the record of run `b4`).
+run, the integration notes, release 1.0, release 1.0.1 (Liberty views set from the block's timing, test-mode
+views, their check, the record of run `b4`), and release 1.1 (the group scheduler's overlapped row steps, with the
+one-channel bottom rows at their in-order floor, signed off in run `b6`).
 
 The ECO stage reads the routed SPEF, repairs slew, setup and hold (10 ps of hold margin), splits by the routed SPEF
 the far loads of any net still over the slew limit (the resizer re-estimates a net from its global route, which read
@@ -94,9 +106,6 @@ stage gives a register that the tree builder hung on a branch net a clock buffer
 clock-pin slew at TT on `lane_reset/rst_local_n`).
 
 Open:
-- Release 1.1: run `b5` of the new scheduler failed sign-off's port skew on `former/window[53]`, a register that is
-  now reached from a port and whose clock arrives 355.8 ps late at SS. Its path and branch are still to be read, and
-  the release still needs `make signoff` on a clean checkout of main.
 - Bottom output rows of a frame miss the 20-cycle bound: 29 cycles at 3x3 for one channel, which is the floor of an
   engine that issues in output order (`18 + 11h`: 29, 40, 51, 62). An engine with a reorder buffer could reach
   `14 + 4(h+1)` (22 to 34), still above 20, and no lane count from 6 to 10 brings 5x5 to 9x9 within it. In the
@@ -105,13 +114,20 @@ Open:
   `runs/flush_latency.rst`). The bound holds for the rows of row steps with input (18 cycles).
 - Mutant survivor `commit_rows[4]` stuck at 1: it changes no port; a check on the macro enables catches it but must
   reach inside the design, which the testbench may not do.
-- CI takes 39 to 47 minutes (placement time varies with the machine's load), over its aim of 20: placement's two timing passes take 91% of placement, and their
+- CI takes 37 to 47 minutes (placement time varies with the machine's load), over its aim of 20: placement's two timing passes take 91% of placement, and their
   single-core buffer sweeps 72% (`runs/placement_time.rst`); they set the placement, so they stay.
-- The insertion delay at SS has 2.9 ps to spare against 350 ps.
+- Release 1.1 has 1.5 ps of setup to spare at SS (release 1.0: 36.1 ps), on the path that was also release 1.0's
+  worst, from the window former's staging select into a window register, and 8.9 ps of insertion delay against
+  350 ps. The tree's deepest branches are the
+  window former's gates, whose registers lie in a strip 120 um long between the memory rows.
+- The trim of the tree's delay buffers counts only buffers whose name starts with `delaybuf`, and the tree builder
+  also names some inside a module (`results/delaybuf_0_clk`). On run `b5`'s placement, counting them too left the
+  tree as it was (trial e8 in `runs/b5_trial_1.1.rst`), so the flow was left unchanged.
 - A stage's content stamp holds its inputs' paths as well as their content, so a build folder used from a checkout
   at another path is built again from synthesis.
-- The Liberty views take ideal edges at their pins, so they read a port up to 4.7 ps apart from sign-off (run `b4v`),
-  optimistic on setup; `test_mode` has no arcs in any view, since each view ties it.
+- The Liberty views' port arcs are timed at the slews that the constraints' `BUFx2` drivers give at the pins; a
+  tile whose drivers give other slews reads them at these. `test_mode` has no arcs in any view, since each view ties
+  it.
 
 ## Layout of the repository
 
@@ -153,4 +169,5 @@ The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mu
 the flow through global placement and the floorplan check with `signoff run --early`. Each stage is redone when the
 content of its inputs changes, and every result is rebuilt from the committed files. `build/` may be a link to a
 cache folder. `make signoff` of run `b4` took 3 h 20 min on 8 threads, of which placement 33 minutes, detailed
-routing 45 minutes, the ECO 49 minutes and `signoff run` 21 minutes.
+routing 45 minutes, the ECO 49 minutes and `signoff run` 21 minutes; in run `b6` placement took 27 minutes,
+detailed routing 40 and the ECO 47.
