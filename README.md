@@ -19,8 +19,8 @@ Release 1.0 is commit `9e79216` (tag `v1.0`), backed by run `b4`: `make signoff`
 an empty `build/`, 11,980 s at 8 threads, which ended in `SIGNOFF PASS dwc: 28 passed` (not applicable: lock,
 frozen, antenna, rebuilt, levels, faults) and `make signoff: failed: none` (hand-off views and their timing check,
 own checks, scan shift). A clean checkout of `f692675`, with the locked files beside it, repeated that build once
-(run `b4r`, 11,326 s): `SIGNOFF PASS dwc: 29 passed`, `lock` among them, and every figure of the table below the same
-to the printed digit. `signoff run --release` on `b4`'s build, run once (2,208 s): `SIGNOFF PASS`, nothing open.
+(run `b4r`, 11,326 s): `SIGNOFF PASS dwc: 29 passed`, `lock` among them, and every figure of run `b4` the same to
+the printed digit. `signoff run --release` on `b4`'s build, run once (2,208 s): `SIGNOFF PASS`, nothing open.
 The record is `runs/release_1.0.rst`.
 
 Release 1.0.1 (tag `v1.0.1`) corrects the hand-off of release 1.0 on the same routed database. Its flow changes are
@@ -111,15 +111,16 @@ Open:
   `14 + 4(h+1)` (22 to 34), still above 20, and no lane count from 6 to 10 brings 5x5 to 9x9 within it. In the
   quarter mix the flush steps take 9x9 channels first and the others in channel order, which keeps the output
   order of release 1.0 and leaves 3x3 to 7x7 above their floors (Specification, Bottom rows of a frame;
-  `runs/flush_latency.rst`). The bound holds for the rows of row steps with input (18 cycles).
+  `runs/flush_latency.rst`, whose attempts 2 and 3 were worked out but not built). The bound holds for the rows of
+  row steps with input (18 cycles).
 - Mutant survivor `commit_rows[4]` stuck at 1: it changes no port; a check on the macro enables catches it but must
   reach inside the design, which the testbench may not do.
 - CI takes 37 to 47 minutes (placement time varies with the machine's load), over its aim of 20: placement's two timing passes take 91% of placement, and their
   single-core buffer sweeps 72% (`runs/placement_time.rst`); they set the placement, so they stay.
 - Release 1.1 has 1.5 ps of setup to spare at SS (release 1.0: 36.1 ps), on the path that was also release 1.0's
   worst, from the window former's staging select into a window register, and 8.9 ps of insertion delay against
-  350 ps. The tree's deepest branches are the
-  window former's gates, whose registers lie in a strip 120 um long between the memory rows.
+  350 ps. The tree's deepest branches are the window former's gates, whose registers lie in a strip 120 um long
+  between the memory rows.
 - The trim of the tree's delay buffers counts only buffers whose name starts with `delaybuf`, and the tree builder
   also names some inside a module (`results/delaybuf_0_clk`). On run `b5`'s placement, counting them too left the
   tree as it was (trial e8 in `runs/b5_trial_1.1.rst`), so the flow was left unchanged.
