@@ -74,7 +74,8 @@ again (+6.2 ps setup and +10.6 ps hold with its own parasitics; +1.5 ps and
 Verdicts
 --------
 
-``make signoff`` ran ``signoff run`` on the build (26 minutes at 8 threads):
+``make signoff`` ran ``signoff run`` on the build at 8 threads (its slowest
+check, mutants, took 1,509 s):
 
 .. code-block:: text
 
