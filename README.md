@@ -87,7 +87,7 @@ block; `make timing` reads the same to 0.1 ps.
 | Routing | no violation | 0 router violations after the route and the ECO; drc check passed | `signoff run`, run `b6` |
 | Liberty views against the netlist and sign-off | each port within 5 ps | 1.42 ps at SS, 1.35 ps at FF (func); 1.38 and 1.31 ps (test mode); release 1.0.1: 4.72 ps | `make handoff-check`, run `b6` |
 | Withdrawn memory shape | in no view | no `fakeram_256x128` in the 17 hand-off files | own check, run `b6` |
-| CI | about 20 minutes | 2,223 s on commit `735bf2c` from a clean clone with an empty HOME, passed; 2,492 s on `b0e59c9` | `.ci/run` |
+| CI | about 20 minutes | 2,223 s on commit `735bf2c` and 2,821 s on `932daaf`, each from a clean clone with an empty HOME, passed; later commits change only documents and records | `.ci/run` |
 
 ## Status
 
