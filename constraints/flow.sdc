@@ -3,6 +3,9 @@
 # two mode files with test_mode and scan_en left free. Each port then carries
 # the budgets of both modes, against clk and against scan_clk.
 set ::flow_both_modes 1
+# One layout serves both speed grades, so the flow times it at the faster
+# one, 1,200 MHz, whose paths are the same with 105 ps less to spare.
+set ::clk_period_ps 833
 set constraints [file dirname [file normalize [info script]]]
 source $constraints/func.sdc
 source $constraints/shift.sdc

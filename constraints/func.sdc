@@ -1,5 +1,11 @@
 # core clock
-create_clock -name clk -period 938 [get_ports clk]
+# The period is that of a speed grade, in ps: 938 for 1,066 MHz unless the
+# reader sets clk_period_ps first (833 for 1,200 MHz). Port budgets are
+# absolute and the same at both grades.
+if {![info exists ::clk_period_ps]} {
+    set ::clk_period_ps 938
+}
+create_clock -name clk -period $::clk_period_ps [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -62,7 +68,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside 0 [get_ports rst_n]
 # rst_n is asserted asynchronously and released through reset_sync, so
 # only a bound on its wire to the synchronizer is kept, from the pin.
-set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::clk_period_ps -ignore_clock_latency -from [get_ports rst_n]
 # the release is resynchronized, so the asynchronous pins need no hold
 set_false_path -hold -from [get_ports rst_n]
 

@@ -11,7 +11,8 @@ RTL_FILES ?= $(ROOT)/rtl/dwc_pkg.sv $(filter-out %/dwc_pkg.sv,$(sort $(wildcard 
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(ROOT)/constraints/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 938
+# the faster speed grade, 1,200 MHz, which the layout is built against
+export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -28,7 +29,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 # The stock adder map (FAx1, HAxp5) leaves the 8x8 multipliers too slow
-# for 938 ps, so adders are left to ABC.
+# for the clock, so adders are left to ABC.
 export ADDER_MAP_FILE =
 
 # registers kept apart and named as in the rtl, for the comparison with it
