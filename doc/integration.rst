@@ -7,6 +7,16 @@ stream on the west edge, sends its output stream from the east edge and is
 clocked from the southwest corner. Its supply pins are M9 straps, which the
 tile's M9 straps overlay.
 
+The block has two speed grades on one layout, 1,066 MHz (``clk`` at 938 ps,
+sign-off configuration ``dwc``) and 1,200 MHz (833 ps, ``dwc_1200``). Only
+the period of ``clk`` differs between them. The port budgets are absolute
+and the same at both grades, and ``scan_clk`` runs at 10 ns at either. The
+flow builds the layout against 833 ps. The layout, netlist, parasitics and
+Liberty views serve both grades, and the constraints are written for each.
+Run ``b6`` was built against 938 ps. Its sign-off at 1,200 MHz misses setup
+at SS by 103.52 ps on 182 endpoints, so release 1.1 holds the 1,066 MHz
+grade only.
+
 Figures name the run that made them. Run ``b6`` is the signed-off run of
 release 1.1. Run ``b4`` is the signed-off run of release 1.0, and run
 ``b4v`` its views written again for release 1.0.1. Runs ``b2``, ``b3`` and
@@ -21,62 +31,92 @@ Views
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 database, and ends with the check that no file there names the withdrawn
 ``fakeram_256x128``. ``make handoff-check`` then times the block from the
-hand-off files alone and compares every endpoint with the sign-off run, and
-every port of each Liberty view with the netlist's timing and with sign-off
-(see Reading the views).
+hand-off files alone, at each grade, and compares every endpoint with the
+sign-off run of that grade, and every port of each Liberty view with the
+netlist's timing and with sign-off (see Reading the views).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 10 42
+   :widths: 30 12 14 9 35
 
    * - File
+     - Grade
      - Mode
      - Corner
      - Contents
    * - ``dwc.gds``
+     - both
      - all
      - all
      - Layout, with the ten memories as empty cells named ``fakeram_256x64``
    * - ``dwc.lef``
+     - both
      - all
      - all
      - Abstract: size, signal pins on M4 and M5, supply pins on M9, obstructions over the whole outline on M1 to M8
    * - ``dwc.v``
+     - both
      - all
      - all
      - Netlist with the scan chains, without fill, tap and decap cells
    * - ``dwc_slow.spef``, ``dwc_fast.spef``
+     - both
      - all
      - SS, FF
      - Parasitics. ASAP7 has one extraction rule set, so the two are equal
    * - ``dwc_slow.lib``, ``dwc_fast.lib``
+     - both
      - ``func``
      - SS, FF
      - Timing model for max analysis: setup and hold checks, latest clock-to-output delays
    * - ``dwc_slow_min.lib``, ``dwc_fast_min.lib``
+     - both
      - ``func``
      - SS, FF
      - The same model with the earliest clock-to-output delays, for min analysis
    * - ``dwc_shift_slow.lib``, ``dwc_shift_fast.lib``
+     - both
      - test (``test_mode`` 1)
      - SS, FF
      - Timing model for max analysis, clocked by ``scan_clk``, with ``scan_en`` free
    * - ``dwc_shift_slow_min.lib``, ``dwc_shift_fast_min.lib``
+     - both
      - test (``test_mode`` 1)
      - SS, FF
      - The same model with the earliest clock-to-output delays, for min analysis
    * - ``dwc_func_slow.sdc``, ``dwc_func_fast.sdc``
+     - 1,066 MHz
      - ``func``
      - SS, FF
-     - Constraints, with the clock arrivals of the port budgets written as numbers
+     - Constraints with ``clk`` at 938 ps, and the clock arrivals of the port budgets written as numbers
    * - ``dwc_shift_slow.sdc``, ``dwc_shift_fast.sdc``
+     - 1,066 MHz
      - ``shift``
      - SS, FF
      - Constraints, likewise
+   * - ``dwc_1200_func_slow.sdc``, ``dwc_1200_func_fast.sdc``
+     - 1,200 MHz
+     - ``func``
+     - SS, FF
+     - Constraints with ``clk`` at 833 ps, and the clock arrivals written as numbers
+   * - ``dwc_1200_shift_slow.sdc``, ``dwc_1200_shift_fast.sdc``
+     - 1,200 MHz
+     - ``shift``
+     - SS, FF
+     - Constraints, likewise. Shift mode does not use ``clk``, so they equal those of 1,066 MHz
 
 SS is 0.63 V and 100 C. Each Liberty view is written in an OpenROAD session
 of its own mode and corner, since with both corners loaded the fast view
 takes the slow corner's clock-to-output delays.
+
+Every functional arc is the period less the block's own slack, timed with
+zero port delays and no uncertainty, so no arc depends on the period. ``make
+views`` therefore also writes the functional views at 833 ps
+(``dwc_1200_slow.lib``, ``dwc_1200_fast.lib`` and their ``_min`` copies) in
+``build/dwc/``, and ``make views-compare``, which ``make handoff`` runs
+first, holds every table of them to the views of 1,066 MHz within 0.001 ps,
+the timer's rounding. Only then is the one set handed off for both grades.
+On run ``b6``'s final database the two sets differ by at most 0.00024 ps.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -147,7 +187,7 @@ the views written again on run ``b5``'s final database) they read every port
 within 1.54 ps of the netlist at SS and 1.46 ps at FF (``func``), 1.49 and
 1.42 ps (test mode), against 5 ps allowed by ``make handoff-check``; run
 ``b6``'s views, of release 1.1, within 1.42 and 1.35 ps (``func``), 1.38 and
-1.31 ps (test mode).
+1.31 ps (test mode), at either grade.
 
 The views of release 1.0 were the model writer's own arcs. Read with the
 tile's 5% derates on the instance and compared port by port with run
@@ -219,6 +259,39 @@ sign-off within 0.005 ps:
    * - ``shift`` FF
      - 7,632.65 ps
      - 7.04 ps (sign-off 7.03 ps)
+     - 0
+
+At 1,200 MHz, the same files with the ``dwc_1200`` constraints agreed with
+the sign-off of ``dwc_1200`` on run ``b6``'s final database within 0.005 ps
+at every endpoint, the 182 failing ones included:
+
+.. list-table:: Stand-alone timing of run ``b6`` at 1,200 MHz against sign-off
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup worst
+     - Setup total
+     - Hold worst
+     - Failing endpoints
+   * - ``func`` SS
+     - -103.52 ps
+     - -5,575.60 ps
+     - 29.06 ps
+     - 182
+   * - ``func`` FF
+     - 162.80 ps
+     - 0
+     - 11.08 ps
+     - 0
+   * - ``shift`` SS
+     - 7,402.96 ps
+     - 0
+     - 28.11 ps
+     - 0
+   * - ``shift`` FF
+     - 7,647.69 ps
+     - 0
+     - 11.08 ps
      - 0
 
 Run ``b2``, which was not signed off, agreed as closely:
@@ -623,7 +696,9 @@ Insertion delay is the latest rising arrival of ``clk`` at any flop or memory
 clock pin, late as derated, with the parasitics of the final database. Skew
 is the spread of those arrivals. The project's check ``clock`` (``make
 own-clock``) measures both at each corner. They must stay at or under 350 ps
-and 80 ps, to balance with the neighbouring engines.
+and 80 ps at both speed grades, to balance with the neighbouring engines.
+The tree does not depend on the period, so the check gives the same figures
+at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -678,8 +753,10 @@ release 1.0 or 1.0.1 to run ``b4``'s.
 Port budgets
 ------------
 
-``clk`` runs at 938 ps and ``scan_clk`` at 10 ns, never together. The stream
-budgets are set by port direction, not by name prefix:
+``clk`` runs at 938 ps at 1,066 MHz and at 833 ps at 1,200 MHz, and
+``scan_clk`` at 10 ns, never together with ``clk``. The budgets are the same
+at both grades. The stream budgets are set by port direction, not by name
+prefix:
 
 .. list-table::
    :header-rows: 1
@@ -809,9 +886,9 @@ Reset
 ``reset_sync`` at the southwest corner, and it must stay low for at least
 four ``clk`` cycles: two for the synchronizer, one for the synchronous clear
 of every control register and one of margin. Its wire from the pin to the
-synchronizer is held to 938 ps, and it has no hold check, since the release
-is resynchronized. The Liberty views carry that bound as a setup arc against
-``clk``.
+synchronizer is held to one ``clk`` period (938 or 833 ps, by grade), and it
+has no hold check, since the release is resynchronized. The Liberty views
+carry that bound as a setup arc against ``clk``.
 
 The reset clears every control register. The engine comes out of it
 unconfigured and idle, with empty pipelines and the row counter at 0, and a
@@ -855,7 +932,7 @@ Test
    * - ``func``
      - 0
      - 0
-     - ``clk`` at 938 ps, ``scan_clk`` stopped
+     - ``clk`` at 938 ps (1,066 MHz) or 833 ps (1,200 MHz), ``scan_clk`` stopped
    * - ``shift``
      - 1
      - 1

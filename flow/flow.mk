@@ -10,6 +10,16 @@ FLOW_SDC = $(FLOW_ROOT)/constraints/flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc
 FLOW_THREADS = 8
 
+# speed grades of the one layout, by clock frequency in MHz, with the
+# functional clock period of each in ps
+GRADES = 1066 1200
+GRADE_PERIOD_PS_1066 = 938
+GRADE_PERIOD_PS_1200 = 833
+# Names of runs and views at 1,200 MHz start with 1200_ (1200_func_slow),
+# and those at 1,066 MHz keep the names they had before the second grade.
+grade_of = $(firstword $(filter $(GRADES),$(subst _, ,$(1))) 1066)
+grade_prefix = $(if $(filter 1066,$(1)),,$(1)_)
+
 RTL_FILES ?= $(FLOW_ROOT)/rtl/dwc_pkg.sv $(filter-out %/dwc_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 ASAP7_USE_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(FLOW_ROOT)/flow/config.mk)
 
@@ -70,7 +80,7 @@ eco: $(DWC_DIR)/eco.odb
 timing: $(DWC_DIR)/reports/timing.txt
 final: $(DWC_DIR)/final.odb $(DWC_DIR)/final.gds
 views: $(DWC_DIR)/dwc_slow.lib $(DWC_DIR)/dwc_fast.lib $(DWC_DIR)/dwc_shift_slow.lib $(DWC_DIR)/dwc_shift_fast.lib \
-	$(DWC_DIR)/final.gds
+	$(DWC_DIR)/dwc_1200_slow.lib $(DWC_DIR)/dwc_1200_fast.lib $(DWC_DIR)/final.gds
 gds: $(DWC_DIR)/final.gds
 
 # platform copy
@@ -211,10 +221,12 @@ $(DWC_DIR)/final.odb: $(FLOW_STAMPS)/final.sha
 	$(call run_stage,final)
 
 # timing of each mode at each corner, one corner a session, as sign-off reads it
-TIMING_RUNS = func_slow func_fast shift_slow shift_fast
+# Shift mode runs on scan_clk alone, so it is timed once for both grades.
+TIMING_RUNS = func_slow func_fast 1200_func_slow 1200_func_fast shift_slow shift_fast
 $(DWC_DIR)/reports/timing_%.txt: $(DWC_DIR)/final.odb $(FLOW_SCRIPTS)/timing.tcl $(FLOW_ROOT)/constraints/func.sdc \
 		$(FLOW_ROOT)/constraints/shift.sdc
-	$(FLOW_ENV) ROOT=$(FLOW_ROOT) TIMING_RUN=$* $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/timing.tcl \
+	$(FLOW_ENV) ROOT=$(FLOW_ROOT) TIMING_RUN=$* CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(call grade_of,$*)) \
+		$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/timing.tcl \
 		> $(FLOW_LOGS)/timing_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/timing_$*.log; exit 1; }
 
 $(DWC_DIR)/reports/timing.txt: $(foreach run,$(TIMING_RUNS),$(DWC_DIR)/reports/timing_$(run).txt)

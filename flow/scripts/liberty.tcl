@@ -2,15 +2,14 @@
 # corner's clock-to-output delays
 source $::env(FLOW_SCRIPTS)/views.tcl
 read_db $::env(DWC_DIR)/final.odb
-# VIEW_NAME is a corner for the functional view, or shift_CORNER for the
-# view of test mode
+# VIEW_NAME is a corner for the functional view, 1200_CORNER for that of
+# the 1,200 MHz grade, or shift_CORNER for the view of test mode
 set name $::env(VIEW_NAME)
 if {[regexp {^shift_(slow|fast)$} $name -> corner]} {
     set mode shift
     set held {test_mode}
-} elseif {$name in {slow fast}} {
+} elseif {[regexp {^(?:\d+_)?(slow|fast)$} $name -> corner]} {
     set mode func
-    set corner $name
     set held {test_mode scan_en}
 } else {
     error "unknown view $name"
@@ -41,6 +40,7 @@ read_liberty $lib_dir/fakeram_256x64.lib
 # clock mux, and leaves scan_en free, so that it has scan_en's arcs as well
 # as those of shift (scan_en 1) and capture (scan_en 0) at scan_clk.
 set ::clock_tree_built 1
+set ::clk_period_ps $::env(CLK_PERIOD_PS)
 if {$mode eq "shift"} {
     set ::flow_both_modes 1
 }

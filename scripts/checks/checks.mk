@@ -21,6 +21,11 @@ SLVT_MAX_PCT = 32
 CLOCK_INSERTION_MAX = 350
 CLOCK_SKEW_MAX = 80
 
+# speed grades in MHz and the clock period of each in ps, as the flow has them
+GRADES ?= 1066 1200
+GRADE_PERIOD_PS_1066 ?= 938
+GRADE_PERIOD_PS_1200 ?= 833
+
 # inputs
 FLOORPLAN_DB ?= $(DWC_DIR)/floorplan.odb
 FINAL_DB ?= $(DWC_DIR)/final.odb
@@ -28,7 +33,7 @@ PINS_DB ?= $(FINAL_DB)
 SLVT_DB ?= $(FINAL_DB)
 FINAL_SPEF ?= $(DWC_DIR)/final.spef
 CLOCK_DBS ?= $(FINAL_DB)
-CLOCK_SDC ?= $(ROOT)/constraints/flow.sdc
+CLOCK_SDC ?= $(ROOT)/constraints/func.sdc
 # CHECKS_BAD=1 gives pins, fakeram and fourstate a bad copy of their input
 CHECKS_BAD ?=
 HANDOFF_FILES ?= $(DWC_DIR)/synth.v $(DWC_DIR)/final.v $(DWC_DIR)/final.def $(FINAL_DB) \
@@ -41,7 +46,8 @@ HANDOFF_FILES ?= $(DWC_DIR)/synth.v $(DWC_DIR)/final.v $(DWC_DIR)/final.def $(FI
 # $(1) run name, $(2) verdict word, $(3) command
 define own_run
 	@mkdir -p $(CHECKS_LOGS)
-	@/usr/bin/time -f '%e s' -o $(CHECKS_LOGS)/$(1).time $(3) > $(CHECKS_LOGS)/$(1).log 2>&1; \
+	@{ $(if $(CHECK_GRADE),echo "grade: $(CHECK_GRADE) MHz with clk at $(GRADE_PERIOD_PS_$(CHECK_GRADE)) ps";) \
+		/usr/bin/time -f '%e s' -o $(CHECKS_LOGS)/$(1).time $(3); } > $(CHECKS_LOGS)/$(1).log 2>&1; \
 	status=$$?; \
 	grep -E '^([a-z]+:|miss:|$(2) (PASS|FAIL))' $(CHECKS_LOGS)/$(1).log; \
 	echo "$(1): $$(tail -n 1 $(CHECKS_LOGS)/$(1).time), log $(CHECKS_LOGS)/$(1).log"; \
@@ -53,7 +59,20 @@ endef
 
 OWN_CHECKS = own-utilization own-aspect own-pins own-slvt own-clock own-fakeram own-fourstate
 
-.PHONY: own-checks $(OWN_CHECKS) own-clock-run
+.PHONY: own-checks $(OWN_CHECKS) own-utilization-run own-slvt-run own-clock-run
+
+# Both grades are judged on the one database, so utilization, SLVT share,
+# insertion delay and skew are the same at each. They are run and printed
+# for each grade all the same, with the grade in the run's name and log.
+# $(1) check, whose -run target takes CHECK_GRADE
+define grade_runs
+	@failed=""; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(1)-run CHECK_GRADE=$$grade \
+			|| failed="$$failed $(1:own-%=%)-$$grade"; \
+	done; \
+	[ -z "$$failed" ] || { echo "$(1:own-%=%): failed:$$failed"; exit 1; }
+endef
 
 own-checks:
 	@failed=""; \
@@ -65,7 +84,10 @@ own-checks:
 	[ -z "$$failed" ]
 
 own-utilization:
-	$(call own_run,utilization,UTILIZATION,env $(CHECKS_ENV) CHECK_DB=$(FLOORPLAN_DB) \
+	$(call grade_runs,own-utilization)
+
+own-utilization-run:
+	$(call own_run,utilization-$(CHECK_GRADE),UTILIZATION,env $(CHECKS_ENV) CHECK_DB=$(FLOORPLAN_DB) \
 		UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) FROZEN_CORE="$(FROZEN_CORE)" \
 		$(CHECKS_OPENROAD) $(CHECKS_DIR)/utilization.tcl)
 
@@ -79,26 +101,32 @@ own-pins:
 		$(CHECKS_OPENROAD) $(CHECKS_DIR)/pins.tcl)
 
 own-slvt:
-	$(call own_run,slvt,SLVT,env $(CHECKS_ENV) CHECK_DB=$(SLVT_DB) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	$(call grade_runs,own-slvt)
+
+own-slvt-run:
+	$(call own_run,slvt-$(CHECK_GRADE),SLVT,env $(CHECKS_ENV) CHECK_DB=$(SLVT_DB) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
 		$(CHECKS_OPENROAD) $(CHECKS_DIR)/slvt.tcl)
 
-# one session for each database and corner
+# one session for each database, corner and grade
 own-clock:
 	@failed=""; \
 	for db in $(CLOCK_DBS); do \
 		for corner in slow fast; do \
-			name=$$(basename $$db .odb)-$$corner; \
-			spef=$$([ "$$db" = "$(FINAL_DB)" ] && echo "$(FINAL_SPEF)"); \
-			$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-clock-run CLOCK_RUN=$$name \
-				CLOCK_RUN_DB=$$db CLOCK_RUN_CORNER=$$corner CLOCK_RUN_SPEF="$$spef" || failed="$$failed $$name"; \
+			for grade in $(GRADES); do \
+				name=$$(basename $$db .odb)-$$corner-$$grade; \
+				spef=$$([ "$$db" = "$(FINAL_DB)" ] && echo "$(FINAL_SPEF)"); \
+				$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) own-clock-run CLOCK_RUN=$$name CHECK_GRADE=$$grade \
+					CLOCK_RUN_DB=$$db CLOCK_RUN_CORNER=$$corner CLOCK_RUN_SPEF="$$spef" || failed="$$failed $$name"; \
+			done; \
 		done; \
 	done; \
 	[ -z "$$failed" ] || { echo "clock: failed:$$failed"; exit 1; }
 
 own-clock-run:
 	$(call own_run,clock-$(CLOCK_RUN),CLOCK,env $(CHECKS_ENV) CHECK_DB=$(CLOCK_RUN_DB) CHECK_SPEF=$(CLOCK_RUN_SPEF) \
-		CLOCK_CORNER=$(CLOCK_RUN_CORNER) CLOCK_SDC=$(CLOCK_SDC) CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) \
-		CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock.tcl)
+		CLOCK_CORNER=$(CLOCK_RUN_CORNER) CLOCK_SDC=$(CLOCK_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(CHECK_GRADE)) \
+		CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+		$(CHECKS_OPENROAD) $(CHECKS_DIR)/clock.tcl)
 
 own-fakeram:
 	$(call own_run,fakeram,FAKERAM,env $(CHECKS_ENV) python3 $(CHECKS_DIR)/fakeram.py \

@@ -17,6 +17,7 @@ run_check clock {
 
     # mode func with the tree built
     set ::clock_tree_built 1
+    set ::clk_period_ps [setting CLK_PERIOD_PS]
     source [setting CLOCK_SDC]
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]

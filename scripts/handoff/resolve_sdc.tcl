@@ -6,6 +6,9 @@ read_spef $::env(HANDOFF_SPEF)
 
 # committed constraints, as sign-off reads them
 set ::clock_tree_built 1
+set period $::env(CLK_PERIOD_PS)
+set ::clk_period_ps $period
+set grade "[regsub {(\d)(\d{3})$} [expr {round(1e6 / $period)}] {\1,\2}] MHz"
 set source $::env(HANDOFF_SDC)
 source $source
 # A load set after an arrival was asked for is timed wrongly until the
@@ -59,6 +62,13 @@ set flow_notes {
 }
 set text [string map $flow_notes $text]
 
+# The grade's period is written in as a number, with a comment of its own.
+set period_notes [list \
+    "# The period is that of a speed grade, in ps: 938 for 1,066 MHz unless the\n# reader sets clk_period_ps first (833 for 1,200 MHz). Port budgets are\n# absolute and the same at both grades.\n" \
+    "# $grade speed grade. Port budgets are absolute and the same at both grades.\n" \
+    {$::clk_period_ps} $period]
+set text [string map $period_notes $text]
+
 # stand-alone copy
 set lines {}
 set block ""
@@ -74,6 +84,10 @@ foreach line [split [string trimright $text] \n] {
     }
     if {[regexp {^(\s*)if \{\[info exists ::clock_tree_built\]} $line -> indent]} {
         lappend lines "${indent}set_propagated_clock \[all_clocks\]"
+        set block [list drop $indent]
+        continue
+    }
+    if {[regexp {^(\s*)if \{!\[info exists ::clk_period_ps\]\} \{$} $line -> indent]} {
         set block [list drop $indent]
         continue
     }
@@ -129,10 +143,10 @@ foreach variable [dict keys $references] {
     }
 }
 set handle [open $::env(HANDOFF_OUT) w]
-set mode_line [dict get {
-    func.sdc "# Functional mode: clk is the clock, test_mode and scan_en are held at 0."
-    shift.sdc "# Shift mode: scan_clk is the clock, test_mode and scan_en are held at 1."
-} [file tail $source]]
+set mode_line [dict get [list \
+    func.sdc "# Functional mode at $grade: clk is the clock, test_mode and scan_en are held at 0." \
+    shift.sdc "# Shift mode, at either grade: scan_clk is the clock, test_mode and scan_en are held at 1." \
+] [file tail $source]]
 puts $handle "# [file tail $source] with its clock arrivals resolved at the $::env(HANDOFF_CORNER) corner"
 puts $handle $mode_line
 puts $handle $output
