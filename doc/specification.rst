@@ -555,6 +555,162 @@ trunk and in the stages below the root.
      - 13.6
      - 348.8
 
+Speed grades
+------------
+
+The block is signed off at two speed grades on one layout: 1,066 MHz, with
+``clk`` at 938 ps, and 1,200 MHz, with ``clk`` at 833 ps, the LPDDR5X-9600
+rate divided by eight. Only the period differs. The function and every cycle
+figure are the same at both grades, and so are the port budgets (``in_*``
+420 ps and ``out_*`` 375 ps from the mean clock arrival), because the wire and
+logic of the DMA buffer and of the pointwise engine do not shrink with the
+clock. ``scan_clk`` runs at 10 ns in both. The functional constraints take
+the period from ``clk_period_ps``, 938 ps unless it is set. The flow builds
+and repairs the layout at 833 ps, so every path of the 1,066 MHz grade has
+105 ps more than the flow aimed for.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A path between two registers at SS has the period less 28 ps of setup
+uncertainty. The 5% derates take a further share from the clock: the launch
+branch is read 5% late and the capture branch 5% early, and only the part
+that both share is credited back, which costs about 15 ps between two leaves
+that part below the root. The capturing ``SDFHx1`` needs 26 to 45 ps of setup
+at SS, depending on the slew at D, and the launching flop's clock-to-output
+is 65 to 80 ps. At 833 ps this leaves about 650 ps for logic and wire when
+both flops are clocked together, and less by any lead of the capture clock
+over the launch clock. A memory read takes 218 ps, and 240 ps with the 10%
+derate of the typical view, in place of the clock-to-output. A memory input
+needs 50 ps of setup.
+
+The table gives each stage's allowance for logic and wire after the
+startpoint's output, and the worst path of the stage on run ``b6``'s layout
+(release 1.1, built against 938 ps) timed at 833 ps with its extracted
+parasitics (``flow/scripts/stage_paths.tcl``). Every stage holds one cycle
+at both grades.
+
+.. list-table:: Stage budgets at 833 ps, SS, 5% OCV, 28 ps uncertainty
+   :header-rows: 1
+   :widths: 22 38 12 14 14
+
+   * - Stage
+     - Path
+     - Allowance (ps)
+     - ``b6`` logic and wire (ps)
+     - ``b6`` slack (ps)
+   * - Line-buffer read
+     - Memory clock, 218 ps access, and-or of the eight slot words and the
+       row rotation, into a window or read-ahead register
+     - 515
+     - 468.9
+     - +49.2
+   * - Staging read select and bypass
+     - ``staging_read_select`` through the and-or of 16 staging words in the
+       line buffer, row 8's merge with the slot word and the shift, into a
+       window register
+     - 650
+     - 800.0
+     - -103.5
+   * - Window to row select
+     - ``window_tag`` to the row select registers of the tap select
+     - 650
+     - 631.1
+     - +71.2
+   * - Tap select broadcast
+     - ``column_select`` to the operand registers of the 54 multipliers
+     - 650
+     - 245.9
+     - +393.4
+   * - Multiplier
+     - Operand registers to the product registers
+     - 650
+     - 608.0
+     - +38.7
+   * - Adder tree
+     - Products to the 20-bit sum of a lane
+     - 650
+     - 399.0
+     - +262.5
+   * - Accumulator
+     - Sum to the 24-bit accumulator
+     - 650
+     - 531.6
+     - +135.1
+   * - Result FIFO
+     - Accumulators to the FIFO head
+     - 650
+     - 162.1
+     - +477.0
+   * - Requantizer, product
+     - FIFO head to the scaled product
+     - 650
+     - 542.1
+     - +98.8
+   * - Requantizer, round
+     - Product to the rounded value
+     - 650
+     - 608.8
+     - +95.2
+   * - Requantizer, shift and saturate
+     - ``value_shift`` and the value to the output pixels
+     - 650
+     - 730.7
+     - -69.9
+   * - Packer
+     - Output pixels to the output queue
+     - 650
+     - 226.5
+     - +465.8
+   * - Group scheduler
+     - ``current_step`` to ``read_enable``
+     - 650
+     - 747.1
+     - -69.9
+   * - Coefficient store write
+     - Input register to a memory address pin
+     - 610
+     - 599.1
+     - -14.1
+   * - Input ports
+     - ``in_*`` at 420 ps after the mean arrival, through the port buffer, to
+       a register or clock gate
+     - 350
+     - 122.3
+     - +117.1
+   * - ``out_tready``
+     - 420 ps after the mean arrival, to the output registers
+     - 350
+     - 333.7
+     - -32.6
+   * - Output ports
+     - An output register to ``out_*``, which must arrive 375 ps before the
+       next edge
+     - 430 after the mean arrival
+     - 85.1
+     - +256.8
+   * - Clock-gate enables
+     - An enable to the ``ICG`` cell, whose clock leads its registers' by
+       the two levels below it
+     - 600
+     - 211.2
+     - +27.8
+
+On run ``b6``'s layout 182 endpoints fail at 833 ps, and all lie in four
+stages: the staging read select, the requantizer's shift and saturate, the
+group scheduler and ``out_tready``. The other stages keep at least 27 ps at
+833 ps.
+
+The clock tree is the same at both grades. Its insertion delay must stay at
+or under 350 ps and its skew at or under 80 ps at SS and FF, as at 1,066 MHz,
+since the neighbouring engines balance to it.
+
+The faster grade changes three other figures. Repair at 833 ps swaps more
+cells to SLVT, whose share must stay at or under 32%. Dynamic power rises
+with the clock. The static IR drop is analysed with 3.4 mW in each SRAM in
+place of 3 mW, scaled with the access rate, and must stay within 3% on each
+rail.
+
 Power grid
 ----------
 

@@ -36,8 +36,9 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin, asserted asynchronously and released through reset_sync"
 
+# the workload with clk at the grade's period
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=0.833"
 
 [[coverage.exclude]]
 module = "reset_sync"
