@@ -469,9 +469,13 @@ Clock tree
 The clock mux is held at the southwest corner, next to the clock pins. Its
 output runs to the root of the tree at the centre of the die as the trunk,
 through two BUFx12f repeaters, on M6 and M7 with twice the normal spacing.
-Below the root the tree builder balances one tree over three kinds of sink:
-the clock gates, a BUFx12f driver beside each memory's clock pin, and the
-leaf clusters of the free registers (at most 16 within 25 um). The wrappers'
+The tree builder balances three kinds of sink: the clock gates, a BUFx12f
+driver beside each memory's clock pin, and the leaf clusters of the free
+registers (at most 16 within 25 um). The gates and the memory drivers lie
+below the root. The free registers hang on a subtree of their own, which the
+tree builder starts from the end of the trunk beside the root and pads with
+delay buffers, so a path between a free and a gated register shares only the
+trunk. The wrappers'
 RVT clock gates and mux are moved to SLVT ahead of the tree, and every tree
 buffer is an SLVT BUFx12f or BUFx16f: with BUFx8 leaf buffers, a gate's
 branch whose registers spread 30 um from it came out 21 ps later than its
@@ -573,133 +577,168 @@ Cycle budget
 ~~~~~~~~~~~~
 
 A path between two registers at SS has the period less 28 ps of setup
-uncertainty. The 5% derates take a further share from the clock: the launch
-branch is read 5% late and the capture branch 5% early, and only the part
-that both share is credited back, which costs about 15 ps between two leaves
-that part below the root. The capturing ``SDFHx1`` needs 26 to 45 ps of setup
-at SS, depending on the slew at D, and the launching flop's clock-to-output
-is 65 to 80 ps. At 833 ps this leaves about 650 ps for logic and wire when
-both flops are clocked together, and less by any lead of the capture clock
-over the launch clock. A memory read takes 218 ps, and 240 ps with the 10%
-derate of the typical view, in place of the clock-to-output. A memory input
-needs 50 ps of setup.
+uncertainty, less the setup time of the capturing flop (19 to 46 ps for
+``SDFHx1``, 41 to 51 ps at an ``ICG`` enable, 50 ps at a memory input), less
+the launching flop's clock-to-output (64 to 124 ps, with the load), less the
+clock cost. The clock cost is the launch clock's late arrival less the
+capture clock's early arrival, less the credit for the part of the tree that
+both share. The 5% derates alone make it 12 to 25 ps between two registers
+of one branch. The free registers hang on a subtree of their own, which the
+tree builder starts from the trunk ahead of the root, so a path between a
+free register and a gated one has only 12 ps of credit, and its cost also
+carries the skew between the two subtrees (up to 72 ps on run ``b6``). On
+the paths below, the time left after the startpoint's output came to 585 to
+704 ps between registers. A memory read takes 218 ps, 240 ps with the 10%
+derate of its typical view, in place of the clock-to-output.
 
-The table gives each stage's allowance for logic and wire after the
-startpoint's output, and the worst path of the stage on run ``b6``'s layout
+A port budget counts from the late arrival of the reference register that
+``at_mean_arrival`` picks (310 ps at SS on run ``b6``), with no common
+credit. An input at 420 ps therefore leaves a register 833 - 420 - 28 ps
+less its setup and less the lead of the reference over the register's early
+clock, about 300 ps into a free register and 240 ps into a clock gate's
+enable. An output leaves 833 - 375 - 28 = 430 ps after the reference for the
+register's clock-to-output, the wire and the port buffer.
+
+The table gives, for the worst path of each stage on run ``b6``'s layout
 (release 1.1, built against 938 ps) timed at 833 ps with its extracted
-parasitics (``flow/scripts/stage_paths.tcl``). Every stage holds one cycle
-at both grades.
+parasitics, the time left after the startpoint's output, the logic and wire
+that used it, and the slack (``flow/scripts/stage_paths.tcl``, ``make
+stages``). Every stage holds one cycle at both grades, and each figure at
+938 ps is 105 ps more.
 
-.. list-table:: Stage budgets at 833 ps, SS, 5% OCV, 28 ps uncertainty
+.. list-table:: Stages at 833 ps, SS, 5% OCV, 28 ps uncertainty, run ``b6``
    :header-rows: 1
-   :widths: 22 38 12 14 14
+   :widths: 22 42 12 12 12
 
    * - Stage
      - Path
-     - Allowance (ps)
-     - ``b6`` logic and wire (ps)
-     - ``b6`` slack (ps)
+     - Time left (ps)
+     - Logic and wire (ps)
+     - Slack (ps)
    * - Line-buffer read
      - Memory clock, 218 ps access, and-or of the eight slot words and the
        row rotation, into a window or read-ahead register
-     - 515
+     - 518.0
      - 468.9
      - +49.2
    * - Staging read select and bypass
      - ``staging_read_select`` through the and-or of 16 staging words in the
        line buffer, row 8's merge with the slot word and the shift, into a
        window register
-     - 650
+     - 696.5
      - 800.0
      - -103.5
    * - Window to row select
      - ``window_tag`` to the row select registers of the tap select
-     - 650
+     - 702.3
      - 631.1
      - +71.2
    * - Tap select broadcast
      - ``column_select`` to the operand registers of the 54 multipliers
-     - 650
+     - 639.3
      - 245.9
      - +393.4
    * - Multiplier
      - Operand registers to the product registers
-     - 650
+     - 646.7
      - 608.0
      - +38.7
    * - Adder tree
      - Products to the 20-bit sum of a lane
-     - 650
+     - 661.5
      - 399.0
      - +262.5
    * - Accumulator
      - Sum to the 24-bit accumulator
-     - 650
+     - 666.7
      - 531.6
      - +135.1
    * - Result FIFO
      - Accumulators to the FIFO head
-     - 650
+     - 639.1
      - 162.1
      - +477.0
    * - Requantizer, product
      - FIFO head to the scaled product
-     - 650
+     - 640.9
      - 542.1
      - +98.8
    * - Requantizer, round
      - Product to the rounded value
-     - 650
+     - 704.0
      - 608.8
      - +95.2
    * - Requantizer, shift and saturate
      - ``value_shift`` and the value to the output pixels
-     - 650
+     - 660.8
      - 730.7
      - -69.9
    * - Packer
      - Output pixels to the output queue
-     - 650
+     - 692.3
      - 226.5
      - +465.8
    * - Group scheduler
      - ``current_step`` to ``read_enable``
-     - 650
+     - 677.2
      - 747.1
      - -69.9
+   * - Configuration to line buffer
+     - ``kernels`` to ``free_row``, free register behind the configuration's
+       gate to a free register of the other subtree
+     - 629.2
+     - 646.1
+     - -16.9
    * - Coefficient store write
      - Input register to a memory address pin
-     - 610
+     - 585.0
      - 599.1
      - -14.1
    * - Input ports
-     - ``in_*`` at 420 ps after the mean arrival, through the port buffer, to
-       a register or clock gate
-     - 350
+     - ``in_*`` through the port buffer to a register or a clock gate
+     - 239.4
      - 122.3
      - +117.1
    * - ``out_tready``
-     - 420 ps after the mean arrival, to the output registers
-     - 350
+     - To the output registers
+     - 301.1
      - 333.7
      - -32.6
-   * - Output ports
-     - An output register to ``out_*``, which must arrive 375 ps before the
-       next edge
-     - 430 after the mean arrival
-     - 85.1
-     - +256.8
    * - Clock-gate enables
-     - An enable to the ``ICG`` cell, whose clock leads its registers' by
-       the two levels below it
-     - 600
+     - From a register (``current_step``) to a line-buffer beat gate
+     - 627.6
+     - 515.2
+     - +112.4
+   * - Clock-gate enables, ports
+     - ``out_tready`` to the output gate
+     - 239.0
      - 211.2
      - +27.8
+   * - Output ports
+     - ``out_tdata`` register to its port
+     - 341.9
+     - 85.1
+     - +256.8
+   * - ``in_tready``
+     - The reset synchronizer's output through three repeaters to the port
+     - 230.3
+     - 213.6
+     - +16.7
 
-On run ``b6``'s layout 182 endpoints fail at 833 ps, and all lie in four
-stages: the staging read select, the requantizer's shift and saturate, the
-group scheduler and ``out_tready``. The other stages keep at least 27 ps at
-833 ps.
+On run ``b6``'s layout 182 endpoints fail at 833 ps, in six groups: 68 behind
+the staging read select, 44 in the requantizer's shift and saturate, 60 in
+the group scheduler, 7 behind ``out_tready``, 2 memory address pins of the
+coefficient store and ``free_row`` behind the configuration. Much of the
+staging, requantizer and scheduler delay lies in synthesis buffer chains of
+fanout 10 that spread one select register (six buffers, 237 ps, after
+``value_shift[0]``), and in low-drive cells that a repair against 938 ps had
+no reason to size. Hold buffers that cover the memories' 50 ps hold and the
+clock-tree skew also sit on some of these paths (52 ps on ``out_tready`` to
+``out_tuser``). The flow therefore builds the layout against 833 ps, takes
+the synthesis buffers out before placement, and repairs setup and hold at
+833 ps. A path that still fails after that may be changed in the RTL only by
+copying a select register for its loads, restructuring a mux tree, or
+decoding a select a cycle early where its value is known then.
 
 The clock tree is the same at both grades. Its insertion delay must stay at
 or under 350 ps and its skew at or under 80 ps at SS and FF, as at 1,066 MHz,
@@ -707,9 +746,10 @@ since the neighbouring engines balance to it.
 
 The faster grade changes three other figures. Repair at 833 ps swaps more
 cells to SLVT, whose share must stay at or under 32%. Dynamic power rises
-with the clock. The static IR drop is analysed with 3.4 mW in each SRAM in
-place of 3 mW, scaled with the access rate, and must stay within 3% on each
-rail.
+with the clock: the 1,200 MHz power figure runs the workload with ``clk`` at
+833 ps. The static IR drop of that grade takes every cell's power from that
+run and 3.4 mW in each SRAM in place of 3 mW, scaled with the access rate,
+and must stay within 3% on each rail.
 
 Power grid
 ----------

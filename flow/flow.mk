@@ -62,7 +62,7 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: platform synth scan floorplan pdn place place-check resize cts stitch repair grt route eco final timing views gds congestion FORCE
+.PHONY: platform synth scan floorplan pdn place place-check resize cts stitch repair grt route eco final timing stages views gds congestion FORCE
 
 platform: $(PLATFORM_DIR).ready
 synth: $(DWC_DIR)/synth.v
@@ -231,6 +231,16 @@ $(DWC_DIR)/reports/timing_%.txt: $(DWC_DIR)/final.odb $(FLOW_SCRIPTS)/timing.tcl
 
 $(DWC_DIR)/reports/timing.txt: $(foreach run,$(TIMING_RUNS),$(DWC_DIR)/reports/timing_$(run).txt)
 	cat $^ > $@
+	cat $@
+
+# worst path of each pipeline stage at SS, at each grade's period
+STAGE_REPORTS = $(foreach grade,$(GRADES),$(DWC_DIR)/reports/stages_$(grade)_slow.txt)
+stages: $(STAGE_REPORTS)
+$(DWC_DIR)/reports/stages_%_slow.txt: $(DWC_DIR)/final.odb $(FLOW_SCRIPTS)/stage_paths.tcl $(FLOW_ROOT)/constraints/func.sdc
+	rm -f $@ $@.paths
+	$(FLOW_ENV) ROOT=$(FLOW_ROOT) STAGE_CORNER=slow STAGE_PERIOD_PS=$(GRADE_PERIOD_PS_$*) STAGE_REPORT=$@ \
+		$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/stage_paths.tcl > $(FLOW_LOGS)/stages_$*.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/stages_$*.log; exit 1; }
 	cat $@
 
 # congestion picture of the global route, which needs a display

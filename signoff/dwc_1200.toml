@@ -38,7 +38,7 @@ reason = "rst_n is an outside pin, asserted asynchronously and released through 
 
 # the workload with clk at the grade's period
 [power]
-workload = "test=workload,seed=1,period_ns=0.833"
+workload = "+test=workload +seed=1 +period_ns=0.833"
 
 [[coverage.exclude]]
 module = "reset_sync"

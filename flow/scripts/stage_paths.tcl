@@ -37,16 +37,19 @@ set stages [list \
     "packer" [get_cells requantizers*] [get_pins output_stream/*/D] \
     "scheduler" [get_cells scheduler/*] [get_pins scheduler/*/D] \
     "scheduler to line buffer" [get_cells scheduler/*] [get_pins buffer/*/D] \
+    "configuration to line buffer" [get_cells configuration/*] [get_pins buffer/*/D] \
     "coefficient store" [get_cells input_stream/*] \
         [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" coefficients/*] -filter "direction == input"] \
     "input ports" [get_ports in_*] {} \
     "out_tready" [get_ports out_tready] {} \
     "output ports" {} [get_ports out_*] \
-    "clock-gate enables" {} [get_pins */*gate*/gate_cell*/ENA] \
+    "in_tready" {} [get_ports in_tready] \
+    "clock-gate enables, ports" [all_inputs] [get_pins */*gate*/gate_cell*/ENA] \
+    "clock-gate enables" [all_registers] [get_pins */*gate*/gate_cell*/ENA] \
 ]
 
 set out [open $::env(STAGE_REPORT) w]
-puts $out [format "%-26s %8s %8s %8s %8s  %s" stage start data required slack "endpoint <- startpoint"]
+puts $out [format "%-30s %8s %8s %8s %8s  %s" stage start data required slack "endpoint <- startpoint"]
 foreach {stage from to} $stages {
     set options [list -path_delay max]
     if {[llength $from]} { lappend options -from $from }
@@ -62,7 +65,7 @@ foreach {stage from to} $stages {
     set launch [get_property [lindex $points 0] arrival]
     set arrival [get_property [lindex $points end] arrival]
     set slack [get_property $path slack]
-    puts $out [format "%-26s %8.1f %8.1f %8.1f %8.1f  %s <- %s" $stage $launch \
+    puts $out [format "%-30s %8.1f %8.1f %8.1f %8.1f  %s <- %s" $stage $launch \
                    [expr {$arrival - $launch}] [expr {$arrival + $slack}] $slack \
                    [get_full_name $end] [get_full_name $start]]
     report_checks {*}$options -fields {slew cap fanout} -digits 1 -format full_clock_expanded \
