@@ -38,7 +38,9 @@ report_tns -min
 set_opt_config -disable_buffer_pruning true
 repair_design -slew_margin 5 -cap_margin 5
 set_opt_config -disable_buffer_pruning false
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_crit_vt_swap -verbose
+# Sign-off read run b6 4.7 ps worse than this stage's own parasitics
+# (+1.5 against +6.2 ps), so setup is repaired to twice that.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_crit_vt_swap -verbose
 keep_rvt_to_wrappers
 # hold with 10 ps of margin, since every net is routed again below
 repair_timing -hold -hold_margin 10 -verbose -libraries [get_libs *INVBUF_LVT*]
