@@ -168,3 +168,56 @@ plan's wording, and the chapters were corrected.
      - Reworded.
      - Document only
 
+
+The 1,200 MHz speed grade added the Speed grades chapter of the
+Specification, with its cycle budget, and the paragraphs on the two grades in
+the Integration notes. A reviewer who had only the requirements and those
+chapters worked each row of the budget through its path on run ``b6``'s
+layout timed at 833 ps (path reports of ``flow/scripts/stage_paths.tcl``, the
+``dwc_1200`` sign-off of that layout, and read-only timer sessions on it). G1
+to G7 were shown on those paths, and the chapters were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The port rows allowed 350 ps after an input and 600 ps to a clock-gate enable. The input delay counts from the reference register's late arrival (309.9 ps) with no common credit, so ``out_tready`` to ``out_tuser[3]`` had 301.0 ps, and failed by 32.6 ps with 333.7 ps of logic, under the stated allowance. ``out_tready`` to the output gate's enable had 239.0 ps, where the table implied 388.8 ps to spare.
+     - serious
+     - The chapter derives port budgets from the reference's late arrival and the capture's early arrival, and gives each row the time left on ``b6``. Clock-gate enables from ports and from registers are separate rows.
+     - ``make stages`` on the final layout; ``signoff run`` of ``dwc_1200``, timing
+   * - G2
+     - The chapter said the 182 failing endpoints lay in four stages. They lie in six: the coefficient store's address pins (-14.1 and -6.1 ps) and ``configuration/kernels[55]`` to ``buffer/free_row`` (-16.9 ps) too, and the output ``in_tready`` kept only 16.7 ps. The stage script took ``free_row``'s worst path from the scheduler only.
+     - serious
+     - Corrected text; rows added for configuration to line buffer and for ``in_tready``.
+     - ``make stages`` (``flow/scripts/stage_paths.tcl``)
+   * - G3
+     - Three stages were 70 to 150 ps over their allowance and the chapter named no change: the staging read select (800.0 ps of logic, 334.6 ps of it in an INVx1 and two BUFx2 of fanout 10), the shift and saturate (236.7 ps in six buffers after ``value_shift[0]``) and the scheduler (747.1 ps).
+     - serious
+     - The layout is built and repaired against 833 ps. RTL copies of the three select registers were worked out and kept unapplied, since the layout built at 833 ps met at global route without them (``runs/speed_grade_1200.rst``).
+     - Run ``b8a``: +10.1 ps after the global-route repair; ``signoff run`` of ``dwc_1200`` on its final database
+   * - G4
+     - Hold buffers on failing setup paths: two add 52.1 ps to ``out_tready`` to ``out_tuser[3]``, where every path into that pin keeps 41.5 ps of hold at FF; two add 68.6 ps at ``addr_in[0]`` of a coefficient memory.
+     - moderate
+     - Setup and hold are repaired at 833 ps in every stage, so hold buffers go in only where setup allows. The chapter notes the hold buffers on these paths.
+     - ``signoff run`` of ``dwc_1200``, timing (setup at SS, hold at FF)
+   * - G5
+     - The fixed terms behind an allowance of about 650 ps did not hold: clock-to-output ran from 64.1 to 123.8 ps and setup from 19.4 to 50.6 ps, and the time left on the paths ran from 585.0 to 704.0 ps, so no slack equalled the allowance less the logic.
+     - moderate
+     - Each row now gives the time left on ``b6`` (logic plus slack), and the text gives the ranges of the terms.
+     - ``make stages`` on the final layout
+   * - G6
+     - The Clock tree chapter described one tree below the root. The free registers hang on a subtree of their own that leaves the trunk beside the root, so a path between a free and a gated register gets only 12.0 ps of common credit, and ``kernels[55]`` to ``free_row`` lost 71.6 ps to its clock.
+     - moderate
+     - The Clock tree and Speed grades chapters describe the subtree and its clock cost. The subtree is built as in release 1.1.
+     - ``make own-clock`` and ``make stages`` on the final layout
+   * - G7
+     - No run backed the power and IR statements of the 1,200 MHz grade, and the chapter did not say that the cells' power is also taken at 833 ps.
+     - minor
+     - Stated. On ``b6``'s layout the grade reads 111.9 mW and 1.88% of IR drop (``runs/speed_grade_1200.rst``).
+     - ``signoff run`` of ``dwc_1200``, power and ir
