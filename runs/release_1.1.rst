@@ -188,6 +188,31 @@ worst too: from the window former's staging select
 register. The
 latest sink of the tree is a window-former register (``former/window[641]``).
 
+Repeat from the tag (run ``b7``)
+--------------------------------
+
+Run ``b7`` is ``make signoff THREADS=8`` in a clean clone of tag ``v1.1``
+(``809bfa7``) with an empty ``build/``, beside the locked limits of release
+1.1 alone, the first build of the tagged commit from one checkout. It was
+stopped by hand once detailed routing had ended, so that the release 1.2
+layout could route, since two detailed routes (29 GB each at 8 threads) do
+not fit in the machine's 47 GB together. Its ECO, final stage and sign-off
+were not run.
+
+Up to that point it repeated run ``b6`` exactly. The synthesis and scan
+netlists are byte for byte the same, every stage log gives the same worst
+slack, total and count of resized cells and of buffers (placement repair
++40.12 ps, tree repair +16.50 ps with 2,626 hold buffers, global route
+-10.33 ps before and +11.65 ps after its repair with 12 hold buffers), the
+detailed router went through the same 20 iterations from 36,072 violations
+to 0, and the routed SPEF is the same but for its header. The ECO and final
+stages read nothing else, so run ``b6``'s figures stand for the tag. Stage
+times were 5 to 20% longer than ``b6``'s (placement 1,811 s, detailed routing
+2,732 s), with another build beside it.
+
+The 1,200 MHz grade's before figures were read on run ``b6``'s final
+database (``speed_grade_1200.rst``).
+
 What stays open
 ---------------
 

@@ -139,10 +139,10 @@ Open:
 | `model/` | Reference model, a SystemVerilog package that the testbench imports |
 | `tb/` | Self-checking top-level testbench |
 | `tests/` | Benches of the scan shift and four-state simulations, with small memory models |
-| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the SDC the flow uses (`flow.sdc`) |
+| `constraints/` | SDC by mode (`func.sdc`, whose period is the grade's, and `shift.sdc`) and the SDC the flow uses (`flow.sdc`, at 833 ps) |
 | `flow/` | Platform setup, ORFS synthesis settings and the OpenROAD stages after synthesis |
 | `scripts/` | The project's own checks, the scan shift simulation and the CI sequence |
-| `signoff/` | Sign-off configuration, locked limits and the list of open items (`pending`) |
+| `signoff/` | Sign-off configuration of each speed grade (`dwc.toml`, `dwc_1200.toml`), locked limits and the list of open items (`pending`) |
 | `runs/` | Table of runs, run records, layout pictures, report excerpts and `signoff.csv` |
 
 ## Tools
@@ -160,10 +160,11 @@ as signed off. The constraints source `/opt/signoff/sdc.tcl` for the mean clock 
 | `make place` | Platform copy, synthesis, scan swap, floorplan, power grid and global placement in `build/dwc/` |
 | `make place-check` | Floorplan and scan targets on the placed database, and `signoff run --early` on it |
 | `make final` | Clock tree, stitching, repair, global and detailed routing, ECO, final database and GDS |
-| `make handoff` | GDS, LEF, Liberty of each mode and corner (max and min), netlist, SPEF and SDC in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty of each mode and corner (max and min), netlist, SPEF and the SDC of each grade, mode and corner in `build/handoff/` |
+| `make stages` | The worst path of each pipeline stage at SS, at each grade's period, in `build/dwc/reports/` |
 | `make own-checks` | The project's own checks on the databases in `build/dwc/` |
 | `make scan-shift` | The scan shift simulation on the routed netlist |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run`, the acceptance figures (window latencies, line-buffer read), the hand-off check, the own checks and the scan shift |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` of both grades side by side, the acceptance figures (window latencies, line-buffer read, timing of each grade), the hand-off check and the own checks at each grade, and the scan shift |
 | `make ci` | The CI sequence, as `.ci/run` calls it |
 
 The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation,
