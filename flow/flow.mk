@@ -62,7 +62,7 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: platform synth scan floorplan pdn place place-check resize cts stitch repair grt route eco final timing stages views gds congestion FORCE
+.PHONY: platform synth scan floorplan pdn place place-check resize cts stitch repair grt route eco vt final timing stages views gds congestion FORCE
 
 platform: $(PLATFORM_DIR).ready
 synth: $(DWC_DIR)/synth.v
@@ -77,6 +77,7 @@ repair: $(DWC_DIR)/repair.odb
 grt: $(DWC_DIR)/grt.odb
 route: $(DWC_DIR)/route.odb
 eco: $(DWC_DIR)/eco.odb
+vt: $(DWC_DIR)/vt_swaps.txt
 timing: $(DWC_DIR)/reports/timing.txt
 final: $(DWC_DIR)/final.odb $(DWC_DIR)/final.gds
 views: $(DWC_DIR)/dwc_slow.lib $(DWC_DIR)/dwc_fast.lib $(DWC_DIR)/dwc_shift_slow.lib $(DWC_DIR)/dwc_shift_fast.lib \
@@ -212,9 +213,17 @@ $(FLOW_STAMPS)/eco.sha: $(DWC_DIR)/route.odb $(DWC_DIR)/route.spef FORCE
 $(DWC_DIR)/eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(call run_stage,eco)
 
+# last setup misses on the extracted ECO database, moved to SLVT
+$(FLOW_STAMPS)/vt.sha: $(DWC_DIR)/eco.odb FORCE
+	$(call write_stamp,$(DWC_DIR)/eco.odb $(FLOW_SCRIPTS)/vt.tcl $(FLOW_SCRIPTS)/views.tcl \
+		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SDC_FILES),)
+
+$(DWC_DIR)/vt_swaps.txt: $(FLOW_STAMPS)/vt.sha
+	$(call run_stage,vt)
+
 # final database, netlist, DEF, LEF, parasitics and timing reports
-$(FLOW_STAMPS)/final.sha: $(DWC_DIR)/eco.odb FORCE
-	$(call write_stamp,$(DWC_DIR)/eco.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/views.tcl \
+$(FLOW_STAMPS)/final.sha: $(DWC_DIR)/eco.odb $(DWC_DIR)/vt_swaps.txt FORCE
+	$(call write_stamp,$(DWC_DIR)/eco.odb $(DWC_DIR)/vt_swaps.txt $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/views.tcl \
 		$(FLOW_SCRIPTS)/checks.tcl $(FLOW_SCRIPTS)/image.py $(FLOW_SCRIPTS)/units.py $(FLOW_SDC_FILES),)
 
 $(DWC_DIR)/final.odb: $(FLOW_STAMPS)/final.sha

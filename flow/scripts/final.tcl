@@ -1,6 +1,20 @@
 source $::env(FLOW_SCRIPTS)/views.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 read_db $::env(DWC_DIR)/eco.odb
+
+# threshold-voltage swaps of the vt stage
+set db [ord::get_db]
+set swaps [open $::env(DWC_DIR)/vt_swaps.txt]
+foreach line [split [read $swaps] \n] {
+    if {[llength $line] != 2} continue
+    lassign $line name master
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![$inst swapMaster [$db findMaster $master]]} {
+        error "final: cannot move $name to $master"
+    }
+}
+close $swaps
+
 read_corner_views
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
