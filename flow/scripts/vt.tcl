@@ -52,6 +52,37 @@ for {set round 0} {$round < 40} {incr round} {
     }
 }
 
+# slew misses on the extracted wires
+# The ECO repairs slew with its own wire estimates, and run b8a's final
+# extraction found two pins 1.4 ps over the limit. The driver of each pin
+# still over it at either corner moves to SLVT, whose stronger drive gives
+# a faster edge on the same wire.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set text [utl::teeStringEnd]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        puts "vt: slew at $pin has no driving cell"
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[lsearch -index 0 $swaps $name] >= 0} continue
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || ![string match *_ASAP7_75t_L $master]} {
+        puts "vt: slew at $pin, driver $name ($master) is not an LVT logic cell"
+        continue
+    }
+    set twin [string map {_75t_L _75t_SL} $master]
+    set libs [get_lib_cells */$twin]
+    if {![llength $libs]} continue
+    replace_cell $cell [lindex $libs 0]
+    lappend swaps [list $name $twin]
+    puts "vt: slew at $pin, driver $name moved to $twin"
+}
+report_check_types -max_slew -violators
+
 puts "vt: after"
 report_worst_slack -max
 report_worst_slack -min
