@@ -200,7 +200,7 @@ to G7 were shown on those paths, and the chapters were corrected.
      - Three stages were 70 to 150 ps over their allowance and the chapter named no change: the staging read select (800.0 ps of logic, 334.6 ps of it in an INVx1 and two BUFx2 of fanout 10), the shift and saturate (236.7 ps in six buffers after ``value_shift[0]``) and the scheduler (747.1 ps).
      - serious
      - The layout is built and repaired against 833 ps. RTL copies of the three select registers were worked out and kept unapplied, since the layout built at 833 ps met at global route without them (``runs/speed_grade_1200.rst``).
-     - Run ``b8a``: +10.1 ps after the global-route repair; ``signoff run`` of ``dwc_1200`` on its final database
+     - ``signoff run`` of ``dwc_1200`` on run ``b8a``'s final database: +6.1 ps at SS, the staging read select the worst
    * - G4
      - Hold buffers on failing setup paths: two add 52.1 ps to ``out_tready`` to ``out_tuser[3]``, where every path into that pin keeps 41.5 ps of hold at FF; two add 68.6 ps at ``addr_in[0]`` of a coefficient memory.
      - moderate
@@ -219,5 +219,5 @@ to G7 were shown on those paths, and the chapters were corrected.
    * - G7
      - No run backed the power and IR statements of the 1,200 MHz grade, and the chapter did not say that the cells' power is also taken at 833 ps.
      - minor
-     - Stated. On ``b6``'s layout the grade reads 111.9 mW and 1.88% of IR drop (``runs/speed_grade_1200.rst``).
+     - Stated. On ``b6``'s layout the grade reads 111.9 mW and 1.88% of IR drop, on ``b8a``'s 111.8 mW and 2.37% (``runs/speed_grade_1200.rst``).
      - ``signoff run`` of ``dwc_1200``, power and ir

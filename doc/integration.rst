@@ -15,7 +15,10 @@ flow builds the layout against 833 ps. The layout, netlist, parasitics and
 Liberty views serve both grades, and the constraints are written for each.
 Run ``b6`` was built against 938 ps. Its sign-off at 1,200 MHz misses setup
 at SS by 103.52 ps on 182 endpoints, so release 1.1 holds the 1,066 MHz
-grade only.
+grade only. Release 1.2 (run ``b8a``) is signed off at both grades: setup
++111.1 ps at 1,066 MHz and +6.1 ps at 1,200 MHz at SS, hold +9.1 ps at FF,
+and every port of its views within 1.47 ps of the netlist at both grades.
+The tables below give run ``b6``'s figures unless they name another run.
 
 Figures name the run that made them. Run ``b6`` is the signed-off run of
 release 1.1. Run ``b4`` is the signed-off run of release 1.0, and run

@@ -603,24 +603,27 @@ The table gives, for the worst path of each stage on run ``b6``'s layout
 (release 1.1, built against 938 ps) timed at 833 ps with its extracted
 parasitics, the time left after the startpoint's output, the logic and wire
 that used it, and the slack (``flow/scripts/stage_paths.tcl``, ``make
-stages``). Every stage holds one cycle at both grades, and each figure at
-938 ps is 105 ps more.
+stages``), and the slack of the stage's worst path on run ``b8a``, the
+layout of release 1.2, built against 833 ps. Every stage holds one cycle at
+both grades, and each figure at 938 ps is 105 ps more.
 
-.. list-table:: Stages at 833 ps, SS, 5% OCV, 28 ps uncertainty, run ``b6``
+.. list-table:: Stages at 833 ps, SS, 5% OCV, 28 ps uncertainty, runs ``b6`` and ``b8a``
    :header-rows: 1
-   :widths: 22 42 12 12 12
+   :widths: 20 36 11 11 11 11
 
    * - Stage
      - Path
-     - Time left (ps)
-     - Logic and wire (ps)
-     - Slack (ps)
+     - Time left, ``b6`` (ps)
+     - Logic and wire, ``b6`` (ps)
+     - Slack, ``b6`` (ps)
+     - Slack, ``b8a`` (ps)
    * - Line-buffer read
      - Memory clock, 218 ps access, and-or of the eight slot words and the
        row rotation, into a window or read-ahead register
      - 518.0
      - 468.9
      - +49.2
+     - +70.1
    * - Staging read select and bypass
      - ``staging_read_select`` through the and-or of 16 staging words in the
        line buffer, row 8's merge with the slot word and the shift, into a
@@ -628,102 +631,122 @@ stages``). Every stage holds one cycle at both grades, and each figure at
      - 696.5
      - 800.0
      - -103.5
+     - +6.1
    * - Window to row select
      - ``window_tag`` to the row select registers of the tap select
      - 702.3
      - 631.1
      - +71.2
+     - +41.2
    * - Tap select broadcast
      - ``column_select`` to the operand registers of the 54 multipliers
      - 639.3
      - 245.9
      - +393.4
+     - +387.0
    * - Multiplier
      - Operand registers to the product registers
      - 646.7
      - 608.0
      - +38.7
+     - +50.9
    * - Adder tree
      - Products to the 20-bit sum of a lane
      - 661.5
      - 399.0
      - +262.5
+     - +248.8
    * - Accumulator
      - Sum to the 24-bit accumulator
      - 666.7
      - 531.6
      - +135.1
+     - +148.3
    * - Result FIFO
      - Accumulators to the FIFO head
      - 639.1
      - 162.1
      - +477.0
+     - +445.4
    * - Requantizer, product
      - FIFO head to the scaled product
      - 640.9
      - 542.1
      - +98.8
+     - +106.0
    * - Requantizer, round
      - Product to the rounded value
      - 704.0
      - 608.8
      - +95.2
+     - +79.0
    * - Requantizer, shift and saturate
      - ``value_shift`` and the value to the output pixels
      - 660.8
      - 730.7
      - -69.9
+     - +33.3
    * - Packer
      - Output pixels to the output queue
      - 692.3
      - 226.5
      - +465.8
+     - +468.9
    * - Group scheduler
      - ``current_step`` to ``read_enable``
      - 677.2
      - 747.1
      - -69.9
+     - +17.9
    * - Configuration to line buffer
      - ``kernels`` to ``free_row``, free register behind the configuration's
        gate to a free register of the other subtree
      - 629.2
      - 646.1
      - -16.9
+     - +28.8
    * - Coefficient store write
      - Input register to a memory address pin
      - 585.0
      - 599.1
      - -14.1
+     - +26.4
    * - Input ports
      - ``in_*`` through the port buffer to a register or a clock gate
      - 239.4
      - 122.3
      - +117.1
+     - +105.0
    * - ``out_tready``
      - To the output registers
      - 301.1
      - 333.7
      - -32.6
+     - +24.0
    * - Clock-gate enables
      - From a register (``current_step``) to a line-buffer beat gate
      - 627.6
      - 515.2
      - +112.4
+     - +158.4
    * - Clock-gate enables, ports
      - ``out_tready`` to the output gate
      - 239.0
      - 211.2
      - +27.8
+     - +60.6
    * - Output ports
      - ``out_tdata`` register to its port
      - 341.9
      - 85.1
      - +256.8
+     - +248.7
    * - ``in_tready``
      - The reset synchronizer's output through three repeaters to the port
      - 230.3
      - 213.6
      - +16.7
+     - +81.1
 
 On run ``b6``'s layout 182 endpoints fail at 833 ps, in six groups: 68 behind
 the staging read select, 44 in the requantizer's shift and saturate, 60 in
@@ -738,18 +761,23 @@ clock-tree skew also sit on some of these paths (52 ps on ``out_tready`` to
 the synthesis buffers out before placement, and repairs setup and hold at
 833 ps. A path that still fails after that may be changed in the RTL only by
 copying a select register for its loads, restructuring a mux tree, or
-decoding a select a cycle early where its value is known then.
+decoding a select a cycle early where its value is known then. On run
+``b8a`` every stage met 833 ps without such a change, the staging read
+select with the least to spare.
 
 The clock tree is the same at both grades. Its insertion delay must stay at
 or under 350 ps and its skew at or under 80 ps at SS and FF, as at 1,066 MHz,
 since the neighbouring engines balance to it.
 
-The faster grade changes three other figures. Repair at 833 ps swaps more
-cells to SLVT, whose share must stay at or under 32%. Dynamic power rises
+The faster grade changes three other figures. Repair at 833 ps could swap
+more cells to SLVT, whose share must stay at or under 32%; on run ``b8a`` it
+is 23.87%, against 23.84% on run ``b6``. Dynamic power rises
 with the clock: the 1,200 MHz power figure runs the workload with ``clk`` at
 833 ps. The static IR drop of that grade takes every cell's power from that
 run and 3.4 mW in each SRAM in place of 3 mW, scaled with the access rate,
-and must stay within 3% on each rail.
+and must stay within 3% on each rail. On run ``b8a`` the workload draws 99.4 mW
+at 1,066 MHz and 111.8 mW at 1,200 MHz, and the drop on VSS is 2.11% and
+2.37%.
 
 Power grid
 ----------
