@@ -20,7 +20,7 @@
 | `b6`, release 1.1 | `b0e59c9` (flow `9d1043e`) | `make signoff` on a clean clone beside the locked files: GDS, ECO, hand-off, own checks; `signoff run` failed only on record, `--record` run SIGNOFF PASS | +1.5 | 0 | +11.1 at FF (func and shift) | 0 | 0 router; drc passed | 12,601 (sign-off) | `release_1.1.rst`, `b6_*.rpt` |
 | `b6` at 833 ps | as `b6` | `signoff run` of the 1,200 MHz grade on `b6`'s final database: timing, power, IR | -103.5 | -5,575.6 | +11.1 at FF | | | as `b6` | `speed_grade_1200.rst` |
 | `b7`, repeat of release 1.1 from tag `v1.1` | `b0e59c9` (flow `9d1043e`) | `make signoff` on a clean clone, stopped by hand after detailed routing; the same as `b6` byte for byte to the routed SPEF | as `b6` | | | 0 | 0 router | as `b6` | `release_1.1.rst` |
-| `b8a`, release 1.2 | `b0e59c9` (flow `5c7fdc9`) | flow built at 833 ps; global route at 4 threads, then `make signoff` at 8; `signoff run --record` of both grades SIGNOFF PASS; own clock check failed (insertion 351.7 ps) | +111.1 at 938 ps, +6.1 at 833 ps | | +9.1 at FF (func and shift) | 0 | 0 router; drc passed | 12,614.5 placed (11,627.9 at the floorplan) | `speed_grade_1200.rst`, `release_1.2.rst` |
+| `b8a`, release 1.2 | `b0e59c9` (flow `5c7fdc9`) | flow built at 833 ps; global route at 4 threads, then `make signoff` at 8; `signoff run --record` of both grades SIGNOFF PASS; own clock check failed (insertion 351.7 ps) | +111.1 at 938 ps, +6.1 at 833 ps | | +9.1 at FF (func and shift) | 0 | 0 router; drc passed | 12,614.5 placed (11,627.9 at the floorplan) | `speed_grade_1200.rst`, `release_1.2.rst`, `b8a_*.rpt`, `b8a_stages_*.txt` |
 | `b8b`, attempt 2 | `b0e59c9` (flow of `6cfe643` with `remove_buffers` before placement) | global route, 4 threads | +2.2 at 833 ps after the global-route repair | | | 0 | | | `speed_grade_1200.rst` |
 | `b8c`, attempt 3 | the RTL copies of `runs/rtl_1200/` (flow `3aa8144`) | global route, 4 threads | +10.2 at 833 ps after the global-route repair | | | 0 | | | `speed_grade_1200.rst` |
 
@@ -29,3 +29,5 @@ own repair for the placement rows, and from `signoff run` on the extracted route
 `placed_6lanes.png` is the placement of the 6-lane run with reset stages. The `7bd25d1` row ran from a clean checkout with an
 empty HOME, as CI runs (synthesis 161 s, scan 11 s, floorplan 9 s, grid 49 s, placement 1,618 s at 8 threads).
 `routed_dwc.png` is the routed block of run `b2`. `signoff.csv` holds the figures of run `b6`'s sign-off (release 1.1), written by `signoff run --record` on its build; until commit `4d373eb` it held run `b4`'s. `routed_b4.png`, `units_b4.png` and `congestion_b4.png` are pictures of run `b4`, and `routed_b6.png` and `units_b6.png` of run `b6`, written by the flow's final stage.
+`routed_b8a.png`, `units_b8a.png`, `b8a_*.rpt` and `b8a_stages_*.txt` were written by run `b8a`'s final, timing and
+stage-table steps (`make timing`, `make stages`) and copied here; `signoff.csv` now holds run `b8a`'s figures at both grades.
