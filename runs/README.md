@@ -28,6 +28,6 @@ WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncert
 own repair for the placement rows, and from `signoff run` on the extracted routed block for `b2`. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
 `placed_6lanes.png` is the placement of the 6-lane run with reset stages. The `7bd25d1` row ran from a clean checkout with an
 empty HOME, as CI runs (synthesis 161 s, scan 11 s, floorplan 9 s, grid 49 s, placement 1,618 s at 8 threads).
-`routed_dwc.png` is the routed block of run `b2`. `signoff.csv` holds the figures of run `b6`'s sign-off (release 1.1), written by `signoff run --record` on its build; until commit `4d373eb` it held run `b4`'s. `routed_b4.png`, `units_b4.png` and `congestion_b4.png` are pictures of run `b4`, and `routed_b6.png` and `units_b6.png` of run `b6`, written by the flow's final stage.
+`routed_dwc.png` is the routed block of run `b2`. `signoff.csv` held the figures of run `b6`'s sign-off (release 1.1), written by `signoff run --record` on its build, from commit `4d373eb` to `0500aed`, and run `b4`'s before. `routed_b4.png`, `units_b4.png` and `congestion_b4.png` are pictures of run `b4`, and `routed_b6.png` and `units_b6.png` of run `b6`, written by the flow's final stage.
 `routed_b8a.png`, `units_b8a.png`, `b8a_*.rpt` and `b8a_stages_*.txt` were written by run `b8a`'s final, timing and
 stage-table steps (`make timing`, `make stages`) and copied here; `signoff.csv` now holds run `b8a`'s figures at both grades.
