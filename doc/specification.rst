@@ -757,9 +757,10 @@ fanout 10 that spread one select register (six buffers, 237 ps, after
 ``value_shift[0]``), and in low-drive cells that a repair against 938 ps had
 no reason to size. Hold buffers that cover the memories' 50 ps hold and the
 clock-tree skew also sit on some of these paths (52 ps on ``out_tready`` to
-``out_tuser``). The flow therefore builds the layout against 833 ps, takes
-the synthesis buffers out before placement, and repairs setup and hold at
-833 ps. A path that still fails after that may be changed in the RTL only by
+``out_tuser``). The flow therefore builds the layout against 833 ps and repairs
+setup and hold at 833 ps in every stage, and a last stage after the ECO moves
+the logic cells of the worst paths, and the drivers of pins over the slew
+limit, from LVT to SLVT on the extracted database, which needs no new wire. A path that still fails after that may be changed in the RTL only by
 copying a select register for its loads, restructuring a mux tree, or
 decoding a select a cycle early where its value is known then. On run
 ``b8a`` every stage met 833 ps without such a change, the staging read

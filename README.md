@@ -66,7 +66,7 @@ passed` and `SIGNOFF PASS dwc_1200: 28 passed` (not applicable: frozen, antenna,
 and a plain `signoff run` of each grade with that file committed (`0500aed`) ended in @@PLAIN@@. The plain runs inside
 `make signoff` were ended by hand once started, since they compared with release 1.1's record, and its hand-off
 check, own checks and scan shift were then run as their own targets on the same build: the hand-off check passed at
-both grades (every port of the views within 1.47 ps), the scan shift @@SCAN@@, and the own checks failed on one
+both grades (every port of the views within 1.47 ps), the scan shift passed (16 chains, 734 bits each), and the own checks failed on one
 item, the clock insertion delay at SS, 351.7 ps against 350 ps (below). The record is
 `runs/release_1.2.rst`, and the attempts and the before figures are in `runs/speed_grade_1200.rst`.
 
