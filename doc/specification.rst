@@ -768,7 +768,9 @@ select with the least to spare.
 
 The clock tree is the same at both grades. Its insertion delay must stay at
 or under 350 ps and its skew at or under 80 ps at SS and FF, as at 1,066 MHz,
-since the neighbouring engines balance to it.
+since the neighbouring engines balance to it. Run ``b8a``'s tree, built as
+release 1.1's, reaches 351.7 ps at SS, 1.7 ps over, at the input stream's
+data registers, with 75.9 ps of skew, and this stays open.
 
 The faster grade changes three other figures. Repair at 833 ps could swap
 more cells to SLVT, whose share must stay at or under 32%; on run ``b8a`` it
