@@ -184,7 +184,7 @@ proc start_clock_pin {inst} {
 
 # early arrival of one clock at a register's clock pin
 # The latencies are read with the path search of the sign-off package's SDC
-# helpers, which every constraint file here sources.
+# procedures, which every constraint file here sources.
 proc clock_arrival {iterm clock} {
     set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
     set times {}
