@@ -63,7 +63,7 @@ FLOW_THREADS=4` on commit `6cfe643`, then `make signoff THREADS=8`, with routing
 Vt stage onwards on `5c7fdc9`; the content stamps showed that no stage's inputs differ from those of `5c7fdc9`.
 `signoff run --record` of each grade on that build wrote `runs/signoff.csv` and ended in `SIGNOFF PASS dwc: 28
 passed` and `SIGNOFF PASS dwc_1200: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record),
-and a plain `signoff run` of each grade with that file committed (`0500aed`) ended in @@PLAIN@@. The plain runs inside
+and a plain `signoff run` of each grade with that file committed (`0500aed`) ended in `SIGNOFF PASS dwc: 29 passed` and `SIGNOFF PASS dwc_1200: 29 passed`, `record` among them. The plain runs inside
 `make signoff` were ended by hand once started, since they compared with release 1.1's record, and its hand-off
 check, own checks and scan shift were then run as their own targets on the same build: the hand-off check passed at
 both grades (every port of the views within 1.47 ps), the scan shift passed (16 chains, 734 bits each), and the own checks failed on one

@@ -20,7 +20,7 @@
 | `b6`, release 1.1 | `b0e59c9` (flow `9d1043e`) | `make signoff` on a clean clone beside the locked files: GDS, ECO, hand-off, own checks; `signoff run` failed only on record, `--record` run SIGNOFF PASS | +1.5 | 0 | +11.1 at FF (func and shift) | 0 | 0 router; drc passed | 12,601 (sign-off) | `release_1.1.rst`, `b6_*.rpt` |
 | `b6` at 833 ps | as `b6` | `signoff run` of the 1,200 MHz grade on `b6`'s final database: timing, power, IR | -103.5 | -5,575.6 | +11.1 at FF | | | as `b6` | `speed_grade_1200.rst` |
 | `b7`, repeat of release 1.1 from tag `v1.1` | `b0e59c9` (flow `9d1043e`) | `make signoff` on a clean clone, stopped by hand after detailed routing; the same as `b6` byte for byte to the routed SPEF | as `b6` | | | 0 | 0 router | as `b6` | `release_1.1.rst` |
-| `b8a`, release 1.2 | `b0e59c9` (flow `5c7fdc9`) | flow built at 833 ps; global route at 4 threads, then `make signoff` at 8; `signoff run --record` of both grades SIGNOFF PASS; own clock check failed (insertion 351.7 ps) | +111.1 at 938 ps, +6.1 at 833 ps | | +9.1 at FF (func and shift) | 0 | 0 router; drc passed | 12,614.5 placed (11,627.9 at the floorplan) | `speed_grade_1200.rst`, `release_1.2.rst`, `b8a_*.rpt`, `b8a_stages_*.txt` |
+| `b8a`, release 1.2 | `b0e59c9` (flow `5c7fdc9`) | flow built at 833 ps; global route at 4 threads, then `make signoff` at 8; `signoff run --record` of both grades SIGNOFF PASS, then plain runs with the record committed SIGNOFF PASS (29 passed each); own clock check failed (insertion 351.7 ps) | +111.1 at 938 ps, +6.1 at 833 ps | | +9.1 at FF (func and shift) | 0 | 0 router; drc passed | 12,614.5 placed (11,627.9 at the floorplan) | `speed_grade_1200.rst`, `release_1.2.rst`, `b8a_*.rpt`, `b8a_stages_*.txt` |
 | `b8b`, attempt 2 | `b0e59c9` (flow of `6cfe643` with `remove_buffers` before placement) | global route, 4 threads | +2.2 at 833 ps after the global-route repair | | | 0 | | | `speed_grade_1200.rst` |
 | `b8c`, attempt 3 | the RTL copies of `runs/rtl_1200/` (flow `3aa8144`) | global route, 4 threads | +10.2 at 833 ps after the global-route repair | | | 0 | | | `speed_grade_1200.rst` |
 
