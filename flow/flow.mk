@@ -47,10 +47,11 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(ASAP7_USE_VT)" \
 FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 # A stamp holds the sha256 of a stage's inputs and settings and is
-# rewritten only when that changes, so a stage reruns on content, not dates.
+# rewritten only when that changes, so a stage reruns on content, not dates
+# or paths.
 define write_stamp
 	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
@@ -62,7 +63,7 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: platform synth scan floorplan pdn place place-check resize cts stitch repair grt route eco vt final timing stages views gds congestion FORCE
+.PHONY: platform synth scan floorplan pdn place place-check resize cts stitch repair grt route eco vt final timing stages census views gds congestion FORCE
 
 platform: $(PLATFORM_DIR).ready
 synth: $(DWC_DIR)/synth.v
@@ -251,6 +252,29 @@ $(DWC_DIR)/reports/stages_%_slow.txt: $(DWC_DIR)/final.odb $(FLOW_SCRIPTS)/stage
 		$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/stage_paths.tcl > $(FLOW_LOGS)/stages_$*.log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/stages_$*.log; exit 1; }
 	cat $@
+
+# hold buffers of each stage by cause, and clock arrival by branch on the
+# tree stage's and the final database, at each corner
+CENSUS_REPORTS = $(foreach corner,slow fast,$(DWC_DIR)/reports/census_$(corner).txt \
+	$(DWC_DIR)/reports/clock_cts_$(corner).txt $(DWC_DIR)/reports/clock_final_$(corner).txt)
+census: $(CENSUS_REPORTS)
+$(DWC_DIR)/reports/census_%.txt: $(DWC_DIR)/stitch.odb $(DWC_DIR)/repair.odb $(DWC_DIR)/grt.odb $(DWC_DIR)/eco.odb \
+		$(FLOW_SCRIPTS)/hold_census.tcl
+	$(FLOW_ENV) CENSUS_BEFORE=$(DWC_DIR)/stitch.odb CENSUS_AFTER=$(DWC_DIR)/repair.odb \
+		CENSUS_LATER="$(DWC_DIR)/grt.odb $(DWC_DIR)/eco.odb" CENSUS_CORNER=$* CENSUS_REPORT=$@ \
+		CENSUS_TABLE=$(@:.txt=.tsv) openroad -no_init -no_splash -exit -threads 1 $(FLOW_SCRIPTS)/hold_census.tcl \
+		> $(FLOW_LOGS)/census_$*.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/census_$*.log; exit 1; }
+
+$(DWC_DIR)/reports/clock_cts_%.txt: $(DWC_DIR)/cts.odb $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_ROOT)/constraints/func.sdc
+	$(FLOW_ENV) ROOT=$(FLOW_ROOT) CLOCK_REPORT_CORNER=$* CLOCK_REPORT_DB=$< CLOCK_REPORT=$@ \
+		$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/clock_report.tcl > $(FLOW_LOGS)/clock_cts_$*.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/clock_cts_$*.log; exit 1; }
+
+$(DWC_DIR)/reports/clock_final_%.txt: $(DWC_DIR)/final.odb $(DWC_DIR)/final.spef $(FLOW_SCRIPTS)/clock_report.tcl \
+		$(FLOW_ROOT)/constraints/func.sdc
+	$(FLOW_ENV) ROOT=$(FLOW_ROOT) CLOCK_REPORT_CORNER=$* CLOCK_REPORT_DB=$< CLOCK_REPORT_SPEF=$(DWC_DIR)/final.spef \
+		CLOCK_REPORT=$@ $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/clock_report.tcl > $(FLOW_LOGS)/clock_final_$*.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/clock_final_$*.log; exit 1; }
 
 # congestion picture of the global route, which needs a display
 # (xvfb-run) for the GUI to fill its heat map

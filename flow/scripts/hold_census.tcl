@@ -65,16 +65,20 @@ proc census {path known_name} {
     odb::read_db $db $path
     set block [[$db getChip] getBlock]
     set total 0
+    set area 0.0
     set added {}
+    set dbu [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
         if {![is_hold $inst]} continue
         incr total
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[dict exists $known [$inst getName]]} continue
         dict set known [$inst getName] 1
         lappend added [list [$inst getName] [[$inst getMaster] getName] [loads_below $inst]]
     }
     odb::dbDatabase_destroy $db
-    return [list $total $added]
+    return [list $total $added $area]
 }
 
 proc share_out {added} {
@@ -103,17 +107,18 @@ proc by_kind_and_unit {shares} {
 
 set known [dict create]
 lassign [census $::env(CENSUS_BEFORE) known] before_total before_added
-lassign [census $::env(CENSUS_AFTER) known] after_total added
+lassign [census $::env(CENSUS_AFTER) known] after_total added after_area
 set stage [file rootname [file tail $::env(CENSUS_AFTER)]]
 if {![llength $added]} {
     error "census: $::env(CENSUS_AFTER) holds no hold buffer that $::env(CENSUS_BEFORE) lacks"
 }
-say "hold buffers: [file rootname [file tail $::env(CENSUS_BEFORE)]] $before_total, $stage $after_total, [llength $added] new"
+say [format "hold buffers: %s %d, %s %d, %d new, cell area %.1f um2" [file rootname [file tail $::env(CENSUS_BEFORE)]] \
+    $before_total $stage $after_total [llength $added] $after_area]
 set shares [share_out $added]
 foreach path $later {
-    lassign [census $path known] total new
+    lassign [census $path known] total new area
     set name [file rootname [file tail $path]]
-    say "hold buffers: $name $total, [llength $new] new"
+    say [format "hold buffers: %s %d, %d new, cell area %.1f um2" $name $total [llength $new] $area]
     dict for {key value} [by_kind_and_unit [share_out $new]] {
         say [format "  %-12s %-14s %4d load pins %7.1f buffers" {*}$key {*}$value]
     }
