@@ -1,5 +1,14 @@
 source $::env(FLOW_SCRIPTS)/views.tcl
+source $::env(FLOW_SCRIPTS)/checks.tcl
+proc read_fast_views {} [string map {_SS_ _FF_} [info body read_timing_views]]
+read_fast_views
 read_db $::env(DWC_DIR)/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_upper_layer_rc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -128,24 +137,47 @@ proc snake {items bin direction} {
     return $order
 }
 
+# clock branch of a flop: its clock gate, or its own leaf where it has none
+proc branch_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set leaf [$net getName]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set above [$driver getInst]
+        set master [[$above getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$above getName]
+        }
+        set input [$above findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $leaf
+}
+
 # The scan pins share a short stretch of the south edge at the west end.
 # The die is cut into vertical strips of equal flop count, chain 15 in the
 # westmost next to the synchronizer, and each chain runs north up the west
 # half of its strip and back south down the east half, so that both of its
 # ends lie near the pins. Along the way a chain takes the flops of one clock
-# leaf together, so that most shift paths start and end on one leaf net and
-# need no hold buffer.
+# branch (a clock gate, or a leaf of free registers) together, and within
+# a branch the flops of each leaf together, from the latest leaf at FF to
+# the earliest. A step between two leaves of one branch then goes to a leaf
+# clocked no later, on a clock path that is common down to the branch, and
+# needs no hold buffer. Steps between branches carry the OCV of their whole
+# clock paths, and there is one for each branch in a strip.
 set placed {}
 foreach inst $flops {
     lassign [center $inst] x y
-    lappend placed [list $inst $x $y]
+    lappend placed [list $inst $x $y [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
 }
 set placed [lsort -integer -index 1 $placed]
 
 set flop_row [expr {2 * $dbu}]
-set leaf_row [expr {10 * $dbu}]
 set orders {}
 set start 0
+set branch_groups 0
 set leaf_groups 0
 for {set strip 0} {$strip < $chains} {incr strip} {
     set chain [expr {$chains - 1 - $strip}]
@@ -153,14 +185,13 @@ for {set strip 0} {$strip < $chains} {incr strip} {
     set members [lrange $placed $start [expr {$start + $count - 1}]]
     incr start $count
 
-    # leaves of this strip, each at the centre of its flops
-    set leaves {}
+    # branches of this strip, each at the centre of its flops
+    set branches {}
     foreach member $members {
-        set leaf [[[lindex $member 0] findITerm CLK] getNet]
-        dict lappend leaves [$leaf getName] $member
+        dict lappend branches [branch_of [lindex $member 0]] $member
     }
     set groups {}
-    dict for {leaf group} $leaves {
+    dict for {branch group} $branches {
         set x 0
         set y 0
         foreach member $group {
@@ -169,21 +200,36 @@ for {set strip 0} {$strip < $chains} {incr strip} {
         }
         lappend groups [list $group [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
     }
-    incr leaf_groups [llength $groups]
+    incr branch_groups [llength $groups]
     set groups [lsort -integer -index 1 $groups]
 
     set half [expr {([llength $groups] + 1) / 2}]
     set order {}
     foreach column [list [lrange $groups 0 $half-1] [lrange $groups $half end]] direction {up down} {
-        foreach group [snake $column $leaf_row $direction] {
-            foreach member [snake [lindex $group 0] $flop_row $direction] {
-                lappend order [lindex $member 0]
+        set column [lsort -integer -index 2 $column]
+        if {$direction eq "down"} { set column [lreverse $column] }
+        foreach group $column {
+            set leaves {}
+            foreach member [lindex $group 0] {
+                dict lappend leaves [[[lindex $member 0] findITerm CLK] getNet] $member
+            }
+            set runs {}
+            dict for {leaf run} $leaves {
+                set latency 0.0
+                foreach member $run { set latency [expr {$latency + [lindex $member 3]}] }
+                lappend runs [list $run [expr {$latency / [llength $run]}]]
+            }
+            incr leaf_groups [llength $runs]
+            foreach run [lsort -real -decreasing -index 1 $runs] {
+                foreach member [snake [lindex $run 0] $flop_row $direction] {
+                    lappend order [lindex $member 0]
+                }
             }
         }
     }
     dict set orders $chain $order
 }
-puts "stitch: $leaf_groups runs of one clock leaf over $chains chains"
+puts "stitch: $leaf_groups runs of one clock leaf in $branch_groups runs of one branch over $chains chains"
 
 # free the scan outputs from the RTL's tie-low
 foreach chain [lsort -integer [dict keys $orders]] {
