@@ -158,12 +158,14 @@ foreach inst [$block getInsts] {
     $driver setPlacementStatus PLACED
     incr count
 }
+puts "cts: $count memory clock drivers"
+
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     if {[string match memory_clock_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
-puts "cts: $count memory clock drivers"
 
 # tree
 # The mux is held at the southwest corner, where the clock enters. The tree builder starts its
@@ -205,6 +207,119 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 trim_delay_buffers {estimate_parasitics -placement} {} {}
+
+# early branches
+# The input stream's registers take in_* with a minimum input delay of 0
+# from the mean clock arrival, so they are clocked ahead of the mean. The
+# line buffer's staging registers and memories, which take the beat from
+# them within a cycle, are clocked with them, and the coefficient store's
+# memories, whose inputs come from registers at about the mean against a
+# hold time of 50 ps, a little ahead of the mean. Their clock gates and
+# memory drivers are moved after the tree to the tree net that gives their
+# sinks the lead below.
+set input_lead 40
+set memory_lead 25
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} { lappend registers $iterm }
+}
+set mean [late_arrival $registers]
+set gate_before {}
+foreach iterm $registers { dict set gate_before [$iterm getName] [gate_above $iterm] }
+set input_gates {}
+set input_memories {}
+set memory_drivers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]] &&
+        ([string match input_stream/* $name] || [string match buffer/g_staging* $name])} {
+        lappend input_gates $inst
+    } elseif {[string match memory_clock_* $name]} {
+        set macro [[lindex [sinks_below [$inst findITerm A]] 0] getInst]
+        if {[string match buffer/* [$macro getName]]} {
+            lappend input_memories $inst
+        } else {
+            lappend memory_drivers $inst
+        }
+    }
+}
+set target [expr {$mean - $input_lead}]
+set moves [concat [hang_early $input_gates CLK $target 60 0.2] \
+                  [hang_early $input_memories A $target 60 0.2] \
+                  [hang_early $memory_drivers A [expr {$mean - $memory_lead}] 60 0.2]]
+
+# late branches
+# Where the latest register below a clock gate, or below a leaf buffer of
+# the free registers, lies beyond the mean, the gate or buffer is moved in
+# the same way to the tree net that brings its registers late_lead ahead of
+# the mean, in two passes. This takes the tail of the tree's arrivals, which
+# sets the insertion delay.
+set late_lead 4
+for {set pass 0} {$pass < 2} {incr pass} {
+    set ungated {}
+    foreach net [ungated_tree_nets] { dict set ungated $net 1 }
+    set late {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] && [lsearch -exact $input_gates $inst] < 0} {
+            set pin CLK
+        } elseif {[string match BUF* $master] && [string match clkbuf_leaf_* [$inst getName]] &&
+                  [dict exists $ungated [[$inst findITerm A] getNet]]} {
+            set pin A
+        } else {
+            continue
+        }
+        set latest 0
+        foreach sink [sinks_below [$inst findITerm $pin]] {
+            set latest [expr {max($latest, [get_property [sta::find_pin [$sink getName]] arrival_max_rise])}]
+        }
+        if {$latest > $mean} { lappend late [list $latest $inst $pin] }
+    }
+    foreach pin {CLK A} {
+        set insts {}
+        foreach entry [lsort -real -decreasing -index 0 $late] {
+            if {[lindex $entry 2] eq $pin} { lappend insts [lindex $entry 1] }
+        }
+        lappend moves {*}[hang_early $insts $pin [expr {$mean - $late_lead}] 60 0.2]
+    }
+}
+estimate_parasitics -placement
+set latest 0
+foreach iterm $registers {
+    set latest [expr {max($latest, [get_property [sta::find_pin [$iterm getName]] arrival_max_rise])}]
+}
+puts [format "hang: %d clock inputs moved, mean late arrival of the registers %.1f ps, latest %.1f ps at SS" \
+    [llength $moves] [late_arrival $registers] $latest]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# every register behind the clock gate it had, and every gate and memory
+# driver still on the tree above the gates
+foreach iterm $registers {
+    if {[gate_above $iterm] ne [dict get $gate_before [$iterm getName]]} {
+        error "cts: [$iterm getName] is no longer behind [dict get $gate_before [$iterm getName]]"
+    }
+}
+set ungated {}
+foreach net [ungated_tree_nets] { dict set ungated $net 1 }
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set pin CLK
+    } elseif {[string match memory_clock_* [$inst getName]]} {
+        set pin A
+    } else {
+        continue
+    }
+    if {![dict exists $ungated [[$inst findITerm $pin] getNet]]} {
+        error "cts: [$inst getName] is clocked from [[[$inst findITerm $pin] getNet] getName], below a clock gate"
+    }
+}
+unset_case_analysis [get_ports test_mode]
 
 estimate_parasitics -placement
 report_clock_skew

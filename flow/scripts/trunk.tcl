@@ -98,3 +98,166 @@ proc trim_delay_buffers {estimate before_edit after_edit} {
     puts "trim: $removed delay buffers taken off"
     return $removed
 }
+
+# registers and macro clock pins below a clock pin, through buffers and gates
+proc sinks_below {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match {*DF*} [[$inst getMaster] getName]]} {
+        return [list $iterm]
+    }
+    set found {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend found {*}[sinks_below $load] }
+        }
+    }
+    return $found
+}
+
+# the clock gate above a register, or none
+proc gate_above {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return none
+}
+
+proc finite {value} {
+    return [regexp {^-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$} $value]
+}
+
+proc late_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+# nets of the tree above every clock gate and memory driver:
+# from the clock mux down through tree buffers alone
+proc ungated_tree_nets {} {
+    set block [ord::get_db_block]
+    set nets [list [[[$block findInst clock_select/select_cell] findITerm Y] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || [string match memory_clock_* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL"} { lappend nets $net }
+        }
+    }
+    return $nets
+}
+
+# Moves the clock input of each instance to the tree net that brings its
+# sinks nearest to the target late arrival: the arrival at the net's driver,
+# the wire to the instance at per_um, and the instance's own delay to its
+# sinks as it stands. Only nets of the tree above the gates are candidates,
+# within reach and one instance to a net. Where no such net comes within
+# 4 ps of the target, a net up to twice as far away can drive the instance
+# through a BUFx16f of its own beside the net's driver, taken as 22 ps and
+# 0.25 ps/um. The moves are timed together on placement wires, and each is
+# undone unless its sinks came nearer the target.
+proc hang_early {insts pin target reach per_um} {
+    global hung_nets hung_buffers
+    if {![info exists hung_nets]} { set hung_nets {} }
+    if {![info exists hung_buffers]} { set hung_buffers 0 }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set repeater [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    set drivers {}
+    foreach net [ungated_tree_nets] {
+        set output [$net getFirstOutput]
+        set driver [$output getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [$driver getLocation] x y
+        set arrival [get_property [sta::find_pin [$output getName]] arrival_max_rise]
+        if {[finite $arrival]} { lappend drivers [list $net $x $y $arrival] }
+    }
+    set tried {}
+    foreach inst $insts {
+        set input [$inst findITerm $pin]
+        set sinks [sinks_below $input]
+        set before [late_arrival $sinks]
+        set arrival [get_property [sta::find_pin [$input getName]] arrival_max_rise]
+        if {![finite $before] || ![finite $arrival]} continue
+        set own [expr {$before - $arrival}]
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach candidate $drivers {
+            lassign $candidate net dx dy arrival
+            if {[dict exists $hung_nets $net]} continue
+            set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+            if {$distance > 2 * $reach} continue
+            if {$distance <= $reach} {
+                set predicted [expr {$arrival + $per_um * $distance + $own}]
+                set option [list [expr {abs($predicted - $target)}] $net $predicted $distance 0 $dx $dy]
+                if {$best eq "" || [lindex $option 0] < [lindex $best 0]} { set best $option }
+            }
+            set predicted [expr {$arrival + 22 + 0.25 * $distance + $own}]
+            set option [list [expr {abs($predicted - $target) + 4}] $net $predicted $distance 1 $dx $dy]
+            if {$best eq "" || [lindex $option 0] < [lindex $best 0]} { set best $option }
+        }
+        if {$best eq ""} {
+            puts "hang: no tree net within [expr {2 * $reach}] um of [$inst getName]"
+            continue
+        }
+        lassign $best error net predicted distance repeated dx dy
+        if {$error >= abs($before - $target)} continue
+        dict set hung_nets $net 1
+        set old_net [$input getNet]
+        set buffer ""
+        $input disconnect
+        if {$repeated} {
+            set buffer [odb::dbInst_create $block $repeater "hang_buffer_$hung_buffers"]
+            set buffer_net [odb::dbNet_create $block "hang_clk_$hung_buffers"]
+            incr hung_buffers
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffer_net
+            $buffer setLocation [expr {$dx + ($x > $dx ? 2 : -2) * $dbu}] [expr {$dy + ($y > $dy ? 2 : -2) * $dbu}]
+            $buffer setPlacementStatus PLACED
+            $input connect $buffer_net
+        } else {
+            $input connect $net
+        }
+        lappend tried [list $inst $input $sinks $before $predicted $net $old_net $distance $buffer]
+    }
+    estimate_parasitics -placement
+    set moves {}
+    set undone 0
+    foreach move $tried {
+        lassign $move inst input sinks before predicted net old_net distance buffer
+        set after [late_arrival $sinks]
+        if {![finite $after]} { set after 1e9 }
+        set through [expr {$buffer eq "" ? "" : " through [$buffer getName]"}]
+        if {abs($after - $target) >= abs($before - $target)} {
+            $input disconnect
+            $input connect $old_net
+            if {$buffer ne ""} {
+                set buffer_net [[$buffer findITerm Y] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $buffer_net
+            }
+            puts [format "hang: %-44s %4d sinks at %.1f ps, %.1f ps on %s%s, undone" \
+                [$inst getName] [llength $sinks] $before $after [$net getName] $through]
+            incr undone
+            continue
+        }
+        puts [format "hang: %-44s %4d sinks, %.1f ps, now %.1f ps (predicted %.1f), on %s%s, %.0f um" \
+            [$inst getName] [llength $sinks] $before $after $predicted [$net getName] $through $distance]
+        lappend moves $move
+    }
+    if {$undone} { estimate_parasitics -placement }
+    return $moves
+}
