@@ -227,6 +227,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![[[$iterm getInst] getMaster] isBlock]} { lappend registers $iterm }
 }
 set mean [late_arrival $registers]
+if {$mean eq ""} { error "cts: a register has no clock arrival after the tree" }
 set gate_before {}
 foreach iterm $registers { dict set gate_before [$iterm getName] [gate_above $iterm] }
 set input_gates {}
@@ -274,7 +275,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
         }
         set latest 0
         foreach sink [sinks_below [$inst findITerm $pin]] {
-            set latest [expr {max($latest, [get_property [sta::find_pin [$sink getName]] arrival_max_rise])}]
+            set arrival [get_property [sta::find_pin [$sink getName]] arrival_max_rise]
+            if {[finite $arrival]} { set latest [expr {max($latest, $arrival)}] }
         }
         if {$latest > $mean} { lappend late [list $latest $inst $pin] }
     }
@@ -286,10 +288,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
         lappend moves {*}[hang_early $insts $pin [expr {$mean - $late_lead}] 60 0.2]
     }
 }
+puts "hang: [remove_unloaded_buffers] tree buffers left without a load removed"
 estimate_parasitics -placement
 set latest 0
 foreach iterm $registers {
-    set latest [expr {max($latest, [get_property [sta::find_pin [$iterm getName]] arrival_max_rise])}]
+    set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+    if {![finite $arrival]} { error "cts: [$iterm getName] has no clock arrival after the moves" }
+    set latest [expr {max($latest, $arrival)}]
 }
 puts [format "hang: %d clock inputs moved, mean late arrival of the registers %.1f ps, latest %.1f ps at SS" \
     [llength $moves] [late_arrival $registers] $latest]

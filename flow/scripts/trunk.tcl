@@ -134,10 +134,14 @@ proc finite {value} {
     return [regexp {^-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$} $value]
 }
 
+# mean late arrival at the pins, empty if there are none or one has none
 proc late_arrival {iterms} {
+    if {![llength $iterms]} { return "" }
     set total 0.0
     foreach iterm $iterms {
-        set total [expr {$total + [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]}]
+        set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+        if {![finite $arrival]} { return "" }
+        set total [expr {$total + $arrival}]
     }
     return [expr {$total / [llength $iterms]}]
 }
@@ -190,7 +194,7 @@ proc hang_early {insts pin target reach per_um} {
         set sinks [sinks_below $input]
         set before [late_arrival $sinks]
         set arrival [get_property [sta::find_pin [$input getName]] arrival_max_rise]
-        if {![finite $before] || ![finite $arrival]} continue
+        if {$before eq "" || ![finite $arrival]} continue
         set own [expr {$before - $arrival}]
         lassign [$inst getLocation] x y
         set best ""
@@ -239,7 +243,7 @@ proc hang_early {insts pin target reach per_um} {
     foreach move $tried {
         lassign $move inst input sinks before predicted net old_net distance buffer
         set after [late_arrival $sinks]
-        if {![finite $after]} { set after 1e9 }
+        if {$after eq ""} { set after 1e9 }
         set through [expr {$buffer eq "" ? "" : " through [$buffer getName]"}]
         if {abs($after - $target) >= abs($before - $target)} {
             $input disconnect
@@ -260,4 +264,24 @@ proc hang_early {insts pin target reach per_um} {
     }
     if {$undone} { estimate_parasitics -placement }
     return $moves
+}
+
+# tree buffers left without a load, removed up the tree
+proc remove_unloaded_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach net [ungated_tree_nets] {
+            if {[llength [$net getITerms]] != 1 || [$net getBTermCount]} continue
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} continue
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
 }
