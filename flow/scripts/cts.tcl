@@ -231,13 +231,16 @@ if {$mean eq ""} { error "cts: a register has no clock arrival after the tree" }
 set gate_before {}
 foreach iterm $registers { dict set gate_before [$iterm getName] [gate_above $iterm] }
 set input_gates {}
+set staging_gates {}
 set input_memories {}
 set memory_drivers {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match ICG* [[$inst getMaster] getName]] &&
-        ([string match input_stream/* $name] || [string match buffer/g_staging* $name])} {
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {$gate && [string match input_stream/* $name]} {
         lappend input_gates $inst
+    } elseif {$gate && [string match buffer/g_staging* $name]} {
+        lappend staging_gates $inst
     } elseif {[string match memory_clock_* $name]} {
         set macro [[lindex [sinks_below [$inst findITerm A]] 0] getInst]
         if {[string match buffer/* [$macro getName]]} {
@@ -249,6 +252,7 @@ foreach inst [$block getInsts] {
 }
 set target [expr {$mean - $input_lead}]
 set moves [concat [hang_early $input_gates CLK $target 60 0.2] \
+                  [hang_early $staging_gates CLK $target 60 0.2] \
                   [hang_early $input_memories A $target 60 0.2] \
                   [hang_early $memory_drivers A [expr {$mean - $memory_lead}] 60 0.2]]
 
@@ -265,7 +269,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set late {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] && [lsearch -exact $input_gates $inst] < 0} {
+        if {[string match ICG* $master] && [lsearch -exact [concat $input_gates $staging_gates] $inst] < 0} {
             set pin CLK
         } elseif {[string match BUF* $master] && [string match clkbuf_leaf_* [$inst getName]] &&
                   [dict exists $ungated [[$inst findITerm A] getNet]]} {

@@ -170,8 +170,9 @@ proc ungated_tree_nets {} {
 # within reach and one instance to a net. Where no such net comes within
 # 4 ps of the target, a net up to twice as far away can drive the instance
 # through a BUFx16f of its own beside the net's driver, taken as 22 ps and
-# 0.25 ps/um. The moves are timed together on placement wires, and each is
-# undone unless its sinks came nearer the target.
+# 0.25 ps/um. No move is aimed more than 5 ps ahead of the target. The
+# moves are timed together on placement wires, and each is undone unless its
+# sinks came nearer the target and no more than 10 ps ahead of it.
 proc hang_early {insts pin target reach per_um} {
     global hung_nets hung_buffers
     if {![info exists hung_nets]} { set hung_nets {} }
@@ -206,11 +207,15 @@ proc hang_early {insts pin target reach per_um} {
             if {$distance <= $reach} {
                 set predicted [expr {$arrival + $per_um * $distance + $own}]
                 set option [list [expr {abs($predicted - $target)}] $net $predicted $distance 0 $dx $dy]
-                if {$best eq "" || [lindex $option 0] < [lindex $best 0]} { set best $option }
+                if {$predicted >= $target - 5 && ($best eq "" || [lindex $option 0] < [lindex $best 0])} {
+                    set best $option
+                }
             }
             set predicted [expr {$arrival + 22 + 0.25 * $distance + $own}]
             set option [list [expr {abs($predicted - $target) + 4}] $net $predicted $distance 1 $dx $dy]
-            if {$best eq "" || [lindex $option 0] < [lindex $best 0]} { set best $option }
+            if {$predicted >= $target - 5 && ($best eq "" || [lindex $option 0] < [lindex $best 0])} {
+                set best $option
+            }
         }
         if {$best eq ""} {
             puts "hang: no tree net within [expr {2 * $reach}] um of [$inst getName]"
@@ -245,7 +250,7 @@ proc hang_early {insts pin target reach per_um} {
         set after [late_arrival $sinks]
         if {$after eq ""} { set after 1e9 }
         set through [expr {$buffer eq "" ? "" : " through [$buffer getName]"}]
-        if {abs($after - $target) >= abs($before - $target)} {
+        if {abs($after - $target) >= abs($before - $target) || $after < $target - 10} {
             $input disconnect
             $input connect $old_net
             if {$buffer ne ""} {
