@@ -210,14 +210,15 @@ trim_delay_buffers {estimate_parasitics -placement} {} {}
 
 # early branches
 # The input stream's registers take in_* with a minimum input delay of 0
-# from the mean clock arrival, so they are clocked ahead of the mean. The
-# line buffer's staging registers and memories, which take the beat from
-# them within a cycle, are clocked with them, and the coefficient store's
-# memories, whose inputs come from registers at about the mean against a
-# hold time of 50 ps, a little ahead of the mean. Their clock gates and
-# memory drivers are moved after the tree to the tree net that gives their
-# sinks the lead below.
-set input_lead 40
+# from the mean clock arrival, so they are clocked well ahead of the mean.
+# A memory's inputs come from registers at about the mean against a hold
+# time of 50 ps, so the memories are clocked a little ahead of it. Their
+# clock gates and memory drivers are moved after the tree to the tree net
+# that gives their sinks the lead below. The line buffer's staging
+# registers, which take the beat from the input stream, stay at the mean:
+# clocked with the input stream in trial h4, they moved the hold repair to
+# the registers after them.
+set input_lead 50
 set memory_lead 25
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
@@ -231,29 +232,15 @@ if {$mean eq ""} { error "cts: a register has no clock arrival after the tree" }
 set gate_before {}
 foreach iterm $registers { dict set gate_before [$iterm getName] [gate_above $iterm] }
 set input_gates {}
-set staging_gates {}
-set input_memories {}
 set memory_drivers {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set gate [string match ICG* [[$inst getMaster] getName]]
-    if {$gate && [string match input_stream/* $name]} {
+    if {[string match input_stream/* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
         lappend input_gates $inst
-    } elseif {$gate && [string match buffer/g_staging* $name]} {
-        lappend staging_gates $inst
-    } elseif {[string match memory_clock_* $name]} {
-        set macro [[lindex [sinks_below [$inst findITerm A]] 0] getInst]
-        if {[string match buffer/* [$macro getName]]} {
-            lappend input_memories $inst
-        } else {
-            lappend memory_drivers $inst
-        }
+    } elseif {[string match memory_clock_* [$inst getName]]} {
+        lappend memory_drivers $inst
     }
 }
-set target [expr {$mean - $input_lead}]
-set moves [concat [hang_early $input_gates CLK $target 60 0.2] \
-                  [hang_early $staging_gates CLK $target 60 0.2] \
-                  [hang_early $input_memories A $target 60 0.2] \
+set moves [concat [hang_early $input_gates CLK [expr {$mean - $input_lead}] 60 0.2] \
                   [hang_early $memory_drivers A [expr {$mean - $memory_lead}] 60 0.2]]
 
 # late branches
@@ -269,7 +256,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set late {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] && [lsearch -exact [concat $input_gates $staging_gates] $inst] < 0} {
+        if {[string match ICG* $master] && [lsearch -exact $input_gates $inst] < 0} {
             set pin CLK
         } elseif {[string match BUF* $master] && [string match clkbuf_leaf_* [$inst getName]] &&
                   [dict exists $ungated [[$inst findITerm A] getNet]]} {
