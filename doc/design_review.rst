@@ -221,3 +221,68 @@ to G7 were shown on those paths, and the chapters were corrected.
      - minor
      - Stated. On ``b6``'s layout the grade reads 111.9 mW and 1.88% of IR drop, on ``b8a``'s 111.8 mW and 2.37% (``runs/speed_grade_1200.rst``).
      - ``signoff run`` of ``dwc_1200``, power and ir
+
+Release 1.3 changed the Clock tree chapter (branches moved after the tree,
+the insertion margin) and added the Scan chains chapter (chain order, hold
+margin). A reviewer who had only the requirements, those chapters and the
+flow scripts that carry them out worked the plan through trial ``h4`` of
+``runs/release_1.3.rst`` (the plan as it then stood, on run ``b8a``'s
+placement) and through run ``b8a``'s census and hold slacks, with read-only
+timer sessions on ``h4``'s repair and stitch databases. K1 to K9 were shown
+there. The release run was already building when they came in, so the table
+says which fix is in release 1.3 and which is left for the next build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The port hold check launches at the reference register's early arrival and captures at the input register's late arrival, so 40 ps of lead on late arrival at SS is too little. In ``h4`` at FF ``in_tdata[45]`` to ``input_stream/beat_data[45]`` had -36.1 ps, and even the clone that moved 24 ps kept -16.6 ps; about 59 ps at SS is needed.
+     - serious
+     - Release 1.3 gives the input stream 50 ps. A lead of 60 ps was tried on the tree stage (trial ``h7``) and reached 41.9 ps, since the nets near the west edge limit it; the lead is not raised in release 1.3.
+     - ``make census`` on the release run (input-stream port buffers)
+   * - K2
+     - A move that finds no better net is skipped without a message, and nothing checks the leads afterwards. In ``h4`` nine of 16 staging gates and two of three input gates ended within 5 ps of the mean.
+     - serious
+     - The staging gates no longer move. Reporting each group's lead after the moves was tried in ``h7`` and is not in release 1.3; the release's lead is read from ``make census`` (``clock_cts_slow.txt``).
+     - ``make census`` on the release run
+   * - K3
+     - The line buffer's memories are written from ``buffer/write_data`` and ``buffer/write_address`` behind ``buffer/write_gate``, which did not move, so the staging branches moved early launched into them (278 buffers in ``h4``, 250 on ``write_data``).
+     - serious
+     - The staging registers stay at the mean in release 1.3 (commit ``0a20cf7``).
+     - ``make census`` on the release run (line buffer data inputs)
+   * - K4
+     - A move was kept whenever it landed nearer its target, with no bound on overshoot: ``g_staging[1].g_beat[1]`` went to 276.0 ps against about 303.5 ps, and the tree stage spanned 86.5 ps at SS (84.0 ps in ``h1``).
+     - serious
+     - No move aims more than 5 ps ahead of its target or lands more than 10 ps ahead (commit ``b0e2d4f``). The tree stage has no skew check of its own; the own clock check reads skew at SS and FF on the final database.
+     - ``make own-clock`` on the release run's final database
+   * - K5
+     - The insertion margin compared the latest sink at the tree stage with a different latest sink at sign-off. Sink by sink, ``b8a``'s final latest sink moved only 7 to 8.5 ps, so ``h4``'s 361.8 ps would end near 353 ps. The stage's figure also left out the memory clock pins.
+     - serious
+     - The chapter now derives the allowance sink by sink (about 357 ps at the tree stage). ``clock_report.tcl`` counts the memory clock pins. The tree stage of release 1.3 reads 360.1 ps on ``b8a``'s placement (trial ``h6``), over that allowance, so the final figure is expected near 350 ps.
+     - ``make own-clock`` on the release run's final database
+   * - K6
+     - The repeater nets made by early moves took late branches too, so one net carried two branches of 105 to 128 um (``memory_clock_0`` with ``former/g_row[8].window_gate``), and the memories ended 1.7 to 3.9 ps later than judged. Leaf buffers of the main tree that drive gates move too, which the chapter did not say.
+     - moderate
+     - The chapter now says that any leaf buffer of the tree above the gates can move. Marking each repeater net as taken was tried in ``h7`` and is not in release 1.3.
+     - Tree-stage log of the release run
+   * - K7
+     - Each step between branches leaves the earliest leaf of one branch for the latest leaf of the next. ``lanes[2].unit/partial_valid`` (free leaf, 174.6 ps early at FF) to ``lanes[2].unit/sum[12]/SI`` (247.6 ps late) had -45.9 ps at FF. Of 628 steps between branches, 47 had more than 10 ps of skew.
+     - moderate
+     - Not in release 1.3. Ordering the branches of each half strip by falling arrival, within bands, is the next step.
+     - ``make census`` (scan inputs by branch)
+   * - K8
+     - The 9.1 ps loss is the largest among endpoints already within 20 ps of hold slack. Endpoints between 20 and 30 ps lost up to 13.5 ps, the largest loss over all endpoints was 31.8 ps, and the data cover FF and the functional mode on ``b8a``'s tree only.
+     - serious
+     - The chapter states what the figure covers. The margin stays at 10 ps, since the global-route stage and the ECO repair hold again to 10 ps on their own parasitics, the ECO on extracted ones; sign-off hold on the release run shows whether that holds.
+     - ``signoff run`` of both grades, timing (hold at FF); hold dump of the release run's repair and final databases
+   * - K9
+     - The repair stage's hold repair ends at 10 ps, but after detailed placement ``h4`` read 4.58 ps, and global route then added 135 hold buffers (52 in ``b8a``).
+     - moderate
+     - Not in release 1.3. A second hold repair after the stage's placement is the next step; the global-route stage repairs what is left.
+     - Repair and global-route logs of the release run

@@ -448,21 +448,6 @@ held out of reset. The reset must last at least four ``clk`` cycles: two for
 the synchronizer, one for the synchronous clear of every control register,
 and one of margin.
 
-Every other flop is a scan flop (``SDFHx*``, which has only an inverted
-output, so the chains invert). Sixteen chains are stitched by placement order
-and clock leaf after the clock tree is built. Clock gates are ``clock_gate`` instances around
-``ICGx*`` cells, each in front of a whole register group, with their test
-enable on ``scan_en``.
-
-The chains are cut into sixteen vertical strips of equal flop count, and each
-chain runs up the west half of its strip and back down the east half, so both
-of its ends lie near the scan pins at the west end of the south edge. Along
-the way a chain takes the flops of one leaf net of the clock tree one after
-the other, so that most shift paths start and end on one leaf and need no
-hold buffer. Each scan port has a buffer at its pin. Chain 15
-starts with the two synchronizer stages (``scan_in[15]`` to the first stage's
-multiplexer, then the second stage), so that no chain ends on the first stage.
-
 Clock tree
 ----------
 
@@ -472,37 +457,82 @@ through two BUFx12f repeaters, on M6 and M7 with twice the normal spacing.
 The tree builder balances three kinds of sink: the clock gates, a BUFx12f
 driver beside each memory's clock pin, and the leaf clusters of the free
 registers (at most 16 within 25 um). The gates and the memory drivers lie
-below the root. The free registers hang on a subtree of their own, which the
-tree builder starts from the end of the trunk beside the root and pads with
-delay buffers, so a path between a free and a gated register shares only the
-trunk. The wrappers'
-RVT clock gates and mux are moved to SLVT ahead of the tree, and every tree
-buffer is an SLVT BUFx12f or BUFx16f: with BUFx8 leaf buffers, a gate's
-branch whose registers spread 30 um from it came out 21 ps later than its
-estimate once routed (run ``b5``).
+below the root, and the free registers on a subtree of their own that leaves
+the trunk beside the root. The wrappers' RVT clock gates and mux are moved to
+SLVT ahead of the tree, and every tree buffer is an SLVT BUFx12f or BUFx16f:
+with BUFx8 leaf buffers, a gate's branch whose registers spread 30 um from it
+came out 21 ps later than its estimate once routed (run ``b5``).
 
 A clock gate with more than 64 registers is cloned before the tree is built,
 each clone on the same clock, enable and test enable and placed at the centre
 of its share of the registers. A share, or a gate's whole set, that spans more
 than 30 um is split again at its widest gap where that gap is 10 um or more,
-so that no clone sits between two distant groups of registers. Below a gate of up to 64 registers the tree
-has two levels, where a gate of 184 or 258 registers took three. The tree
-builder pads each shallower branch with delay buffers of about 18 ps and can
-overshoot by one, so a delay buffer is taken off again wherever the latest
-sink below it lies more than half its delay beyond the deepest branch
-without one. A memory's clock pin (25 fF) is driven from its own buffer,
-which the tree builder balances with the gates, so the memories are clocked
-with the registers.
+so that no clone sits between two distant groups of registers. Below a gate of
+up to 64 registers the tree has two levels. The tree builder pads each
+shallower branch with delay buffers of about 18 ps and can overshoot by one,
+so a delay buffer is taken off again wherever the latest sink below it lies
+more than half its delay beyond the deepest branch without one.
+
+After the tree is built, three groups of branches are moved on it. Each move
+takes a clock gate's or a memory driver's clock input off its tree net and
+puts it on another net of the tree above the gates, the one whose arrival,
+with the wire to it and the branch's own delay, brings the branch's sinks
+nearest a target. A net can take one branch, and a net up to twice as far as
+the reach can drive the branch through a BUFx16f of its own beside the net's
+driver. No move aims more than 5 ps ahead of its target. The moves are timed
+together on placement wires, and a move whose sinks do not come nearer the
+target, or come more than 10 ps ahead of it, is undone. The input stream's
+gates choose first. Tree buffers left without a load are removed, and the
+stage then checks that every register is behind the clock gate it had.
+
+.. list-table:: Branches moved after the tree
+   :header-rows: 1
+
+   * - Branches
+     - Target, late at SS on placement wires
+     - Reach
+     - Reason
+   * - Clock gates of the input stream
+     - 50 ps before the mean of the registers
+     - 60 um
+     - ``in_*`` have a minimum input delay of 0 from the mean arrival
+   * - The ten memory drivers
+     - 25 ps before the mean
+     - 60 um
+     - The memories hold their inputs for 50 ps, and their inputs come from
+       registers at about the mean
+   * - Every other clock gate, and every leaf buffer of the tree above the
+       gates (the free registers' leaves and the main tree's leaves that
+       drive gates), whose latest register lies beyond the mean
+     - 4 ps before the mean, in two passes
+     - 60 um
+     - The tail of the arrivals sets the insertion delay
+
+In run ``b8a`` the input stream's gated registers were clocked 26.5 ps after
+the reference register of the port budget at FF (run ``b6``'s census), and
+729 of its 2,754 hold buffers sat on their 130 data inputs. The memory clock
+pins were 35 ps after their launching registers on average (run ``b6``).
+The line buffer's staging registers, which take the beat from the input
+stream, stay at the mean. Clocked with the input stream, they moved the hold
+repair to the registers after them (trial ``h4`` of ``runs/release_1.3.rst``),
+and left at the mean they take part of it at their own inputs (202 buffers in
+trial ``h1``), since the input stream's registers are then launched ahead of
+them.
 
 The insertion delay is the late arrival of the rising edge at a flop or
 memory clock pin, derates included, and must be at most 350 ps at SS and FF,
-with at most 80 ps between the earliest and the latest sink. The deepest
-branch, a register behind a clock gate, passes 11 stages: the mux, two trunk
-repeaters, the root, two levels to the gates' leaf buffers, the leaf buffer,
-the gate and two levels below it. On the routed database of run ``b3``, with
-extracted parasitics, the late latency ran from 276.4 to 348.8 ps at SS and
-from 187.6 to 237.8 ps at FF; on that of run ``b4`` (release 1.0), from 283.3
-to 347.1 ps at SS and from 186.2 to 238.2 ps at FF.
+with at most 80 ps between the earliest and the latest sink. The tree stage
+reads it on placement wires with M5's resistance, and the own check on the
+final database with extracted wires. Sink by sink, the final latest sink of
+run ``b8a`` (``input_stream/beat_data[86]``) came out 7 to 8.5 ps earlier at
+sign-off than at the repair stage, while the reset synchronizer moved about
+22 ps, and the latest sink of the whole tree moved by -26.8 ps in run ``b6``
+and by -13.1 ps in run ``b8a``. With the smallest of these moves, 7 ps, a
+tree whose latest sink reads 357 ps at the tree stage ends at about 350 ps,
+and the margin that a tree brings is its tree-stage figure's distance under
+357 ps. The moves above cannot take every branch there: on run ``b8a``'s
+placement the tree stage reads 360.1 ps (trial ``h6``), so the final figure
+is expected near 350 ps, with no margin.
 
 The budget below takes each stage of the latest sink of run ``b3``
 (``taps/lane_operands[0].column[0].selected[1]``) at SS, late as derated,
@@ -558,6 +588,47 @@ trunk and in the stages below the root.
      -
      - 13.6
      - 348.8
+
+Scan chains
+-----------
+
+Every flop other than the synchronizer's is a scan flop (``SDFHx*``, which has
+only an inverted output, so the chains invert). Clock gates are
+``clock_gate`` instances around ``ICGx*`` cells, each in front of a whole
+register group, with their test enable on ``scan_en``. Sixteen chains of 669
+or 670 flops are stitched after the clock tree is built. Each scan port has a
+buffer at its pin. Chain 15 starts with the two synchronizer stages
+(``scan_in[15]`` to the first stage's multiplexer, then the second stage), so
+that no chain ends on the first stage.
+
+The die is cut into sixteen vertical strips of equal flop count, and each
+chain runs up the west half of its strip and back down the east half, so both
+of its ends lie near the scan pins at the west end of the south edge. Along
+the way a chain takes the flops of one clock branch together (a clock gate,
+or a leaf of the free registers), the branches in order of their centres.
+Within a branch it takes the flops of each leaf together, from the leaf with
+the latest clock at FF to the earliest, on placement wires.
+
+A shift step from one leaf to another of one branch then goes to a leaf
+clocked no later, on a clock path common down to the branch, and needs no
+hold buffer. The SI hold check applies in both modes, and a step between
+branches carries the on-chip variation of both clock paths below their
+common point: at FF a step between neighbouring flops has a data delay of
+33.1 ps against an SI hold time of 4.4 ps and 8 ps of uncertainty (run
+``b6``). In run ``b8a``, whose chains took the leaves in placement order,
+1,493 of the 2,754 hold buffers sat on scan inputs, 1,117 of them where the
+next leaf was clocked later, at a median of 12 ps.
+
+The hold repair after the tree keeps 10 ps of margin at both corners, on
+placement wires. On run ``b8a``, of the endpoints within 20 ps of hold slack
+after that stage, none lost more than 9.1 ps at FF between the stage and
+sign-off's extracted database (the 1st percentile lost 3.2 ps), so 10 ps
+covers the largest loss seen among them. The figure covers FF and the
+functional mode on run ``b8a``'s tree only, and endpoints further from the
+margin lost more (up to 13.5 ps between 20 and 30 ps of slack, 12.8 ps at the
+99th percentile of all endpoints). The stages after the repair, global route
+and the ECO, repair hold to 10 ps again on their own parasitics, the ECO on
+extracted ones, and they take what the margin leaves.
 
 Speed grades
 ------------

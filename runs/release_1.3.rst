@@ -1,0 +1,248 @@
+Release 1.3: the clock tree and the hold buffers
+=================================================
+
+Release 1.2 (run ``b8a``) signs off both grades, but its clock insertion delay
+at SS is 351.7 ps against the 350 ps of the own check, and the repair after the
+tree puts in 2,754 hold buffers. This release builds the tree and the scan
+chains so that the hold buffers go, and takes the tail of the tree's arrivals.
+The RTL and the testbench are those of release 1.2.
+
+Before: run ``b8a``
+-------------------
+
+The figures below were read on run ``b8a``'s build (release 1.2), with
+``flow/scripts/clock_report.tcl`` (``make census``) on its final database and
+extracted parasitics, and ``flow/scripts/hold_census.tcl`` on its stage
+databases, one corner a session.
+
+Clock arrival of ``clk`` in mode ``func``, late as derated::
+
+   clock arrival at slow (SS), extracted, final.spef, final.odb, clk at 938 ps
+   sinks 10724, late 275.8 to 351.7 ps, skew 75.9 ps
+
+   kind                    sinks late min late mean late max early mean
+   free                      683    275.8    294.3    344.1    254.0
+   input stream, free         23    281.6    282.7    286.1    244.5
+   memory                     10    296.7    325.1    342.4    283.0
+   gated                    9878    300.8    317.5    348.1    272.5
+   input stream, gated       130    312.6    331.1    351.7    284.4
+
+   clock arrival at fast (FF), extracted, final.spef, final.odb, clk at 938 ps
+   sinks 10724, late 183.3 to 242.4 ps, skew 59.1 ps
+
+The ten latest sinks at SS are all data registers of the input stream
+(``input_stream/beat_data[86]``, ``[90]``, ``[121]``, ``[108]``, ``[117]``,
+``[92]``, ``[107]``, ``[123]``, ``[67]`` and ``[84]``, 351.7 to 351.1 ps), on
+one branch::
+
+    37.5  clock_select/select_cell                     AO22x2_ASAP7_75t_SL    (3.2, 2.4)
+    58.9  wire7802                                     BUFx12f_ASAP7_75t_SL   (13.9, 9.7)
+    95.2  wire7801                                     BUFx12f_ASAP7_75t_SL   (77.6, 42.7)
+   130.1  clkbuf_0_core_clk                            BUFx16f_ASAP7_75t_SL   (118.0, 85.3)
+   156.8  clkbuf_1_0_0_core_clk                        BUFx16f_ASAP7_75t_SL   (82.7, 85.6)
+   180.4  clkbuf_2_0_0_core_clk                        BUFx16f_ASAP7_75t_SL   (84.2, 67.2)
+   213.6  clkbuf_3_0__f_core_clk                       BUFx16f_ASAP7_75t_SL   (59.0, 57.0)
+   266.6  clkbuf_leaf_1_core_clk                       BUFx16f_ASAP7_75t_SL   (10.4, 59.7)
+   288.4  delaybuf_41_clk                              BUFx16f_ASAP7_75t_SL   (8.3, 61.8)
+   308.9  input_stream/data_gate/gate_cell             ICGx3_ASAP7_75t_SL     (5.6, 71.0)
+   329.4  clkbuf_0_input_stream\/data_gated_clk        BUFx16f_ASAP7_75t_SL   (5.6, 71.3)
+   350.2  clkbuf_2_2__f_input_stream\/data_gated_clk   BUFx16f_ASAP7_75t_SL   (4.3, 72.4)
+
+The tree runs from the clock pins at the southwest corner to the root at the
+centre and back out to the west edge, and the tree builder padded this branch
+with a delay buffer of 21.8 ps. At FF the ten latest are seven of the same
+registers and three free registers of the window former
+(``former/read_slot_select[14]``, ``[46]`` and ``[43]``), 242.4 to 242.2 ps.
+The next branches at SS are window-former gates in the west half (348.1 to
+343.8 ps).
+
+Hold buffers, by stage and at FF by cause (the census of
+``runs/hold_buffers_b6.rst``, rerun on ``b8a``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Hold buffers
+     - Cell area of all hold buffers (um2)
+   * - repair after the tree
+     - 2,754
+     - 200.8
+   * - global route
+     - 52
+     - 204.6
+   * - ECO
+     - 24
+     - 206.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause at FF
+     - Load pins
+     - Buffers
+     - Median skew (ps)
+   * - input ports into the input stream's registers
+     - 283
+     - 762.0
+     - 35.6
+   * - skew between leaves (1,493 on scan inputs)
+     - 1,681
+     - 1,959.5
+     - 13.7
+   * - memory inputs, hold time alone
+     - 21
+     - 15.5
+     - 21.7
+   * - other
+     - 18
+     - 17.0
+     -
+
+Timing and power of run ``b8a`` (``signoff run``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1,066 MHz
+     - 1,200 MHz
+   * - Setup WNS at SS, TNS
+     - +111.1 ps, 0
+     - +6.1 ps, 0
+   * - Hold at SS, TT, FF
+     - +13.2, +13.9, +9.1 ps
+     - the same
+   * - Power, workload
+     - 99.4 mW
+     - 111.8 mW
+   * - Cells, cell area
+     - 89,588, 12,614.5 um2
+     - the same
+
+Insertion margin
+----------------
+
+The own check reads insertion on the final database with extracted wires, and
+the tree stage on placement wires with M5's resistance. The latest sink moved
+from 367.9 ps at the tree stage to 341.1 ps at sign-off in run ``b6``
+(-26.8 ps), and from 364.8 ps to 351.7 ps in run ``b8a`` (-13.1 ps).
+
+Trials
+------
+
+Each trial took run ``b8a``'s placed database (``resize.odb``, placed at 4
+threads) through the tree, the chains, the repair and global route of the
+flow as it then stood, at 4 threads, and was judged on the tree stage's clock
+arrival (``clock_report.tcl`` on placement wires at SS), on the hold buffers
+of the repair and global-route stages, and on setup at 833 ps after global
+route. Trials ``e1`` to ``g1`` chose the nets for the moved branches among
+every clock net, so a branch could land below another unit's clock gate,
+which changes the function. They count only for the chain order and the
+margin, and the flow now keeps every move on the tree above the gates and
+checks that each register keeps its clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Latest and skew at the tree stage (ps)
+     - Hold buffers, repair and global route
+     - Setup at 833 ps after global route
+   * - ``b8a``
+     - release 1.2
+     - 364.8, 78.2
+     - 2,754 and 52
+     - +10.1 ps
+   * - ``e2``
+     - chains in bands of 30 um, leaves from the latest at FF; margin 15 ps
+     - 363.5, 76.9
+     - 2,020 (955 on scan inputs) and 49
+     - +10.3 ps
+   * - ``e4``
+     - ``e2``'s tree; chains by clock branch, then leaf; margin 10 ps
+     - as ``e2``
+     - 1,012 (243 on scan inputs)
+     - not run
+   * - ``f1``
+     - free registers in clusters of 16 behind a BUFx12f of their own,
+       joined to the gates' tree (review finding G6); moves tried and undone
+     - 365.7, 58.8
+     - 1,074 and 106
+     - +9.9 ps
+   * - ``f3``
+     - ``f1`` with the repair's slew margin at 50% (160 ps)
+     - as ``f1``
+     - 1,080 and 91; 961 repair buffers more
+     - +10.5 ps
+   * - ``g2``
+     - moves only on the tree above the gates; input stream 50 ps and
+       memories 40 ps ahead; free clusters
+     - 367.9, 66.8
+     - 1,115 and 156
+     - +10.3 ps
+   * - ``g3``
+     - ``g2`` with drivers over 140 ps of slew sized up (606 cells)
+     - as ``g2``
+     - 1,112 and 66
+     - +10.2 ps
+   * - ``g4``
+     - ``g2`` with a BUFx16f of its own for a branch moved to a farther net
+     - 368.7, 74.3
+     - 872
+     - not run
+   * - ``h1``
+     - no free clusters; input stream 50 ps ahead, memories 25 ps; late gates
+       to the mean; drivers sized
+     - 365.3, 84.0
+     - 955 (267 on scan inputs) and 167
+     - +8.3 ps
+   * - ``h4``
+     - ``h1`` with the staging registers and line-buffer memories moved with
+       the input stream (40 ps), late gates and free leaves 4 ps before the
+       mean in two passes, buffers left without a load removed
+     - 361.7, 85.5
+     - 1,215 (280 on scan inputs) and 135
+     - +6.1 ps
+   * - ``h6``
+     - the flow of release 1.3 (commit ``0a20cf7``): ``h4`` with the staging
+       registers left at the mean, the input stream 50 ps ahead and every
+       memory 25 ps, no move aimed over 5 ps ahead of its target
+     - 360.1
+     - 1,058 (308 on scan inputs)
+     - not run
+   * - ``h7``
+     - ``h6``'s tree stage with the input stream 60 ps ahead, late branches
+       10 ps before the mean, and each repeater net taken once made
+     - 361.6
+     - not run
+     - not run
+
+The chain order removed most of the scan buffers at once: ``e2``'s bands took
+the chains' buffers from 1,493 to 955, and ordering by clock branch, then by
+leaf from the latest, to 243. Between branches a step still carries the
+on-chip variation of both clock paths below their common point.
+
+The staging-select path of ``b8a``'s 1,200 MHz report
+(``former/staging_read_select[7]`` to ``former/g_row[8].window_register``),
+timed on placement wires at 833 ps on the global-route databases, had 33.4 ps
+in ``b8a``, 49.5 ps in ``g2`` (its launch register on the shared tree) and
+60.0 ps in ``g3``, whose only change from ``g2`` is the sizing of the drivers
+(the INVx1 and BUFx2 of fanout 10 on that path among them). The sizing is in
+the repair stage. The repair's slew margin at 50% (``f3``) also reaches these
+drivers, but by 961 buffers more, so it was not taken.
+
+Free registers on the gates' tree (G6)
+--------------------------------------
+
+Trials ``f1`` to ``g4`` hung the free registers in clusters of at most 16
+within 20 um, each behind a BUFx12f, so that every sink of the mux's net was a
+gate or a driver and the tree builder put all of them on one tree. The tree
+builder then built a two-level subtree below each cluster driver, and the
+free clusters became the latest sinks of the tree (367.9 ps at the tree stage
+in ``g2``, where the free registers' own subtree reached 361.9 ps in ``f2``);
+moved to earlier nets, the late ones came no nearer the mean than 352 to
+358 ps. The hold buffers did not fall either (``g2`` 1,115 against ``h1``'s
+955). The free registers therefore keep their own subtree, and its late
+leaves are moved towards the mean like the late gates.
