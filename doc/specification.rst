@@ -479,7 +479,8 @@ puts it on another net of the tree above the gates, the one whose arrival,
 with the wire to it and the branch's own delay, brings the branch's sinks
 nearest a target. A net can take one branch, and a net up to twice as far as
 the reach can drive the branch through a BUFx16f of its own beside the net's
-driver. No move aims more than 5 ps ahead of its target. The moves are timed
+driver. An instance that another branch hangs on is not moved itself. No
+move aims more than 5 ps ahead of its target. The moves are timed
 together on placement wires, and a move whose sinks do not come nearer the
 target, or come more than 10 ps ahead of it, is undone. The input stream's
 gates choose first. Tree buffers left without a load are removed, and the
@@ -605,9 +606,10 @@ The die is cut into sixteen vertical strips of equal flop count, and each
 chain runs up the west half of its strip and back down the east half, so both
 of its ends lie near the scan pins at the west end of the south edge. Along
 the way a chain takes the flops of one clock branch together (a clock gate,
-or a leaf of the free registers), the branches in order of their centres.
-Within a branch it takes the flops of each leaf together, from the leaf with
-the latest clock at FF to the earliest, on placement wires.
+or a leaf of the free registers). Each half strip is cut into bands of 30 um,
+and within a band the chain takes the branches from the latest clock at FF
+to the earliest, on placement wires. Within a branch it takes the flops of
+each leaf together, again from the latest leaf to the earliest.
 
 A shift step from one leaf to another of one branch then goes to a leaf
 clocked no later, on a clock path common down to the branch, and needs no
@@ -620,7 +622,7 @@ common point: at FF a step between neighbouring flops has a data delay of
 next leaf was clocked later, at a median of 12 ps.
 
 The hold repair after the tree keeps 10 ps of margin at both corners, on
-placement wires. On run ``b8a``, of the endpoints within 20 ps of hold slack
+placement wires, and runs again after the hold buffers are legalized. On run ``b8a``, of the endpoints within 20 ps of hold slack
 after that stage, none lost more than 9.1 ps at FF between the stage and
 sign-off's extracted database (the 1st percentile lost 3.2 ps), so 10 ps
 covers the largest loss seen among them. The figure covers FF and the

@@ -60,6 +60,12 @@ repair_timing -hold -hold_margin 10 -verbose -libraries [get_libs *INVBUF_LVT*]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
+
+# hold again after legalization
+# Legalizing the hold buffers left paths 5 ps under the margin in trial h4.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -verbose -libraries [get_libs *INVBUF_LVT*]
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -166,7 +166,8 @@ proc branch_of {inst} {
 # the earliest. A step between two leaves of one branch then goes to a leaf
 # clocked no later, on a clock path that is common down to the branch, and
 # needs no hold buffer. Steps between branches carry the OCV of their whole
-# clock paths, and there is one for each branch in a strip.
+# clock paths, so each half strip is cut into bands of 30 um and the
+# branches of a band are taken from the latest to the earliest too.
 set placed {}
 foreach inst $flops {
     lassign [center $inst] x y
@@ -175,6 +176,7 @@ foreach inst $flops {
 set placed [lsort -integer -index 1 $placed]
 
 set flop_row [expr {2 * $dbu}]
+set band_height [expr {30 * $dbu}]
 set orders {}
 set start 0
 set branch_groups 0
@@ -206,8 +208,19 @@ for {set strip 0} {$strip < $chains} {incr strip} {
     set half [expr {([llength $groups] + 1) / 2}]
     set order {}
     foreach column [list [lrange $groups 0 $half-1] [lrange $groups $half end]] direction {up down} {
-        set column [lsort -integer -index 2 $column]
-        if {$direction eq "down"} { set column [lreverse $column] }
+        set bands {}
+        foreach group $column {
+            set latency 0.0
+            foreach member [lindex $group 0] { set latency [expr {$latency + [lindex $member 3]}] }
+            dict lappend bands [expr {[lindex $group 2] / $band_height}] \
+                [linsert $group end [expr {$latency / [llength [lindex $group 0]]}]]
+        }
+        set keys [lsort -integer [dict keys $bands]]
+        if {$direction eq "down"} { set keys [lreverse $keys] }
+        set column {}
+        foreach key $keys {
+            lappend column {*}[lsort -real -decreasing -index 3 [dict get $bands $key]]
+        }
         foreach group $column {
             set leaves {}
             foreach member [lindex $group 0] {

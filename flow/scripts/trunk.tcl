@@ -170,7 +170,8 @@ proc ungated_tree_nets {} {
 # within reach and one instance to a net. Where no such net comes within
 # 4 ps of the target, a net up to twice as far away can drive the instance
 # through a BUFx16f of its own beside the net's driver, taken as 22 ps and
-# 0.25 ps/um. No move is aimed more than 5 ps ahead of the target. The
+# 0.25 ps/um. An instance that another branch hangs on stays where it is.
+# No move is aimed more than 5 ps ahead of the target. The
 # moves are timed together on placement wires, and each is undone unless its
 # sinks came nearer the target and no more than 10 ps ahead of it.
 proc hang_early {insts pin target reach per_um} {
@@ -192,6 +193,8 @@ proc hang_early {insts pin target reach per_um} {
     set tried {}
     foreach inst $insts {
         set input [$inst findITerm $pin]
+        set output [$inst findITerm [expr {$pin eq "A" ? "Y" : "GCLK"}]]
+        if {[dict exists $hung_nets [$output getNet]]} continue
         set sinks [sinks_below $input]
         set before [late_arrival $sinks]
         set arrival [get_property [sta::find_pin [$input getName]] arrival_max_rise]
