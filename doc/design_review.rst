@@ -230,7 +230,7 @@ flow scripts that carry them out worked the plan through trial ``h4`` of
 placement) and through run ``b8a``'s census and hold slacks, with read-only
 timer sessions on ``h4``'s repair and stitch databases. K1 to K9 were shown
 there. The release run was already building when they came in, so the table
-says which fix is in release 1.3 and which is left for the next build.
+says which fix is in release 1.3 and which came after it.
 
 .. list-table::
    :header-rows: 1
@@ -269,12 +269,12 @@ says which fix is in release 1.3 and which is left for the next build.
    * - K6
      - The repeater nets made by early moves took late branches too, so one net carried two branches of 105 to 128 um (``memory_clock_0`` with ``former/g_row[8].window_gate``), and the memories ended 1.7 to 3.9 ps later than judged. Leaf buffers of the main tree that drive gates move too, which the chapter did not say.
      - moderate
-     - The chapter now says that any leaf buffer of the tree above the gates can move. Marking each repeater net as taken was tried in ``h7`` and is not in release 1.3.
+     - The chapter now says that any leaf buffer of the tree above the gates can move. After release 1.3 (commit ``9fe7cd2``) an instance that another branch hangs on is not moved itself, which kept a free leaf from ending at 360.0 ps behind a moved parent. Marking each repeater net as taken was tried in ``h7`` and is not in the flow.
      - Tree-stage log of the release run
    * - K7
      - Each step between branches leaves the earliest leaf of one branch for the latest leaf of the next. ``lanes[2].unit/partial_valid`` (free leaf, 174.6 ps early at FF) to ``lanes[2].unit/sum[12]/SI`` (247.6 ps late) had -45.9 ps at FF. Of 628 steps between branches, 47 had more than 10 ps of skew.
      - moderate
-     - Not in release 1.3. Ordering the branches of each half strip by falling arrival, within bands, is the next step.
+     - Not in release 1.3. After it (commit ``9fe7cd2``) the branches of each half strip are taken by bands of 30 um, latest first; with the K9 change, trial ``h8`` put in 838 hold buffers at repair (233 on scan inputs) against 1,058 (308).
      - ``make census`` (scan inputs by branch)
    * - K8
      - The 9.1 ps loss is the largest among endpoints already within 20 ps of hold slack. Endpoints between 20 and 30 ps lost up to 13.5 ps, the largest loss over all endpoints was 31.8 ps, and the data cover FF and the functional mode on ``b8a``'s tree only.
@@ -284,5 +284,5 @@ says which fix is in release 1.3 and which is left for the next build.
    * - K9
      - The repair stage's hold repair ends at 10 ps, but after detailed placement ``h4`` read 4.58 ps, and global route then added 135 hold buffers (52 in ``b8a``).
      - moderate
-     - Not in release 1.3. A second hold repair after the stage's placement is the next step; the global-route stage repairs what is left.
+     - Not in release 1.3. After it (commit ``9fe7cd2``) the repair stage repairs hold again after legalization (15 buffers in trial ``h8``), and global route added 100 against 109.
      - Repair and global-route logs of the release run

@@ -532,8 +532,10 @@ and by -13.1 ps in run ``b8a``. With the smallest of these moves, 7 ps, a
 tree whose latest sink reads 357 ps at the tree stage ends at about 350 ps,
 and the margin that a tree brings is its tree-stage figure's distance under
 357 ps. The moves above cannot take every branch there: on run ``b8a``'s
-placement the tree stage reads 360.1 ps (trial ``h6``), so the final figure
-is expected near 350 ps, with no margin.
+placement the tree stage read 360.1 ps with the flow of release 1.3, whose
+latest sink was a free leaf moved behind another leaf that moved later, and
+357.4 ps once an instance that carries another branch stays where it is
+(trial ``h8``), so the final figure is expected near 350 ps, with no margin.
 
 The budget below takes each stage of the latest sink of run ``b3``
 (``taps/lane_operands[0].column[0].selected[1]``) at SS, late as derated,

@@ -209,9 +209,16 @@ checks that each register keeps its clock gate.
      - the flow of release 1.3 (commit ``0a20cf7``): ``h4`` with the staging
        registers left at the mean, the input stream 50 ps ahead and every
        memory 25 ps, no move aimed over 5 ps ahead of its target
-     - 360.1
-     - 1,058 (308 on scan inputs)
-     - not run
+     - 360.1, 68.7
+     - 1,058 (308 on scan inputs) and 109
+     - +11.1 ps
+   * - ``h8``
+     - ``h6`` with chains taken by bands of 30 um from the latest branch,
+       hold repaired again after legalization, and no move for an instance
+       that another branch hangs on (commit ``9fe7cd2``, after the release)
+     - 357.4
+     - 838 (233 on scan inputs) and 100
+     - +10.0 ps
    * - ``h7``
      - ``h6``'s tree stage with the input stream 60 ps ahead, late branches
        10 ps before the mean, and each repeater net taken once made
