@@ -99,6 +99,48 @@ Hold buffers, by stage and at FF by cause (the census of
      - 17.0
      -
 
+By kind and unit at FF, the repair stage's 2,754 on 2,003 load pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind and unit
+     - Load pins
+     - Buffers
+     - Median skew (ps)
+   * - input stream data, from the ports
+     - 260
+     - 729.0
+     - 35.6
+   * - scan inputs, ``results``
+     - 463
+     - 561.5
+     - 11.6
+   * - scan inputs, ``former``
+     - 191
+     - 294.5
+     - 13.1
+   * - memory inputs, ``buffer``
+     - 286
+     - 208.5
+     - 28.6
+   * - scan inputs, ``buffer``, ``taps``, ``lanes``, ``coefficients``
+     - 396
+     - 477.0
+     - 11.4 to 15.1
+   * - scan inputs, other units
+     - 112
+     - 161.0
+     -
+   * - data and other inputs, ``results``, ``taps``, ``output_stream``, other units
+     - 260
+     - 296.0
+     -
+   * - memory inputs, ``coefficients``
+     - 35
+     - 26.5
+     - 36.6
+
 Timing and power of run ``b8a`` (``signoff run``):
 
 .. list-table::
