@@ -295,3 +295,106 @@ moved to earlier nets, the late ones came no nearer the mean than 352 to
 358 ps. The hold buffers did not fall either (``g2`` 1,115 against ``h1``'s
 955). The free registers therefore keep their own subtree, and its late
 leaves are moved towards the mean like the late gates.
+
+After: run ``b9``
+-----------------
+
+Run ``b9`` is ``make signoff THREADS=8`` on a clean clone of commit
+``0a20cf7`` beside the locked files, with an empty ``build/``, started once
+and run to its end. Its synthesis, scan, floorplan, grid, placement and
+resized database are byte for byte those of run ``b8a``, and its tree stage
+repeated trial ``h6`` (112 moves, 360.1 ps at the tree stage). Detailed
+routing ended with 0 violations (2,301 s), and the ECO with 0 after 16
+rounds of the router's stubborn tiles (2,250 s). The Vt stage moved no cell.
+
+Clock arrival of ``clk`` on the final database (``clock_report.tcl``)::
+
+   clock arrival at slow (SS), extracted, final.spef, final.odb, clk at 938 ps
+   sinks 10724, late 279.2 to 348.7 ps, skew 69.5 ps
+
+   kind                    sinks late min late mean late max early mean
+   free                      683    279.2    300.3    348.7    258.9
+   input stream, gated       130    282.5    287.3    291.9    248.1
+   memory                     10    287.4    302.1    314.6    263.1
+   input stream, free         23    287.5    289.1    294.4    249.6
+   gated                    9878    300.3    318.5    347.2    273.5
+
+   clock arrival at fast (FF), extracted, final.spef, final.odb, clk at 938 ps
+   sinks 10724, late 185.2 to 238.8 ps, skew 53.6 ps
+
+The ten latest sinks at both corners are free registers of the window former
+(``former/read_slot_select[23]``, ``[21]``, ``[22]``, ``[20]``, ``[41]``,
+``[64]``, ``[19]``, ``[42]``, ``[16]`` and ``[45]``, 348.7 to 348.4 ps at SS
+and 238.8 to 238.4 ps at FF), on one leaf::
+
+    38.1  clock_select/select_cell                     AO22x2_ASAP7_75t_SL    (3.2, 2.4)
+    60.0  wire7802                                     BUFx12f_ASAP7_75t_SL   (13.9, 9.7)
+    96.9  wire7801                                     BUFx12f_ASAP7_75t_SL   (77.6, 42.7)
+   131.4  clkbuf_0_core_clk                            BUFx16f_ASAP7_75t_SL   (118.0, 85.3)
+   158.2  clkbuf_1_0_0_core_clk                        BUFx16f_ASAP7_75t_SL   (82.7, 85.6)
+   182.2  clkbuf_2_0_0_core_clk                        BUFx16f_ASAP7_75t_SL   (84.2, 67.2)
+   217.9  clkbuf_3_0__f_core_clk                       BUFx16f_ASAP7_75t_SL   (59.0, 57.0)
+   250.0  clkbuf_leaf_4_core_clk                       BUFx16f_ASAP7_75t_SL   (69.3, 70.2)
+   272.2  former/delaybuf_39_clk                       BUFx16f_ASAP7_75t_SL   (69.6, 69.4)
+   303.5  clkbuf_leaf_11_core_clk_regs                 BUFx16f_ASAP7_75t_SL   (49.0, 91.5)
+   347.1  clkbuf_leaf_7_core_clk_regs                  BUFx16f_ASAP7_75t_SL   (4.4, 78.0)
+
+The leaf ``clkbuf_leaf_7_core_clk_regs`` was moved in the first pass onto
+the net of another free leaf, ``clkbuf_leaf_11_core_clk_regs``, which the
+second pass then moved behind a delay buffer. The flow after the release
+keeps an instance that carries another branch where it is (trial ``h8``). The
+next branches are window-former gates in the west half (347.2 to 344.0 ps),
+as in run ``b8a``. The input stream's registers are now among the earliest
+(282.5 to 291.9 ps at SS).
+
+Hold buffers of run ``b9`` (``hold_census.tcl``, FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``b8a``
+     - ``b9``
+     - Cell area of all hold buffers, ``b9`` (um2)
+   * - repair after the tree
+     - 2,754
+     - 1,058
+     - 77.1
+   * - global route
+     - 52
+     - 109
+     - 85.1
+   * - ECO
+     - 24
+     - 239
+     - 102.5
+   * - total
+     - 2,830 (206.3 um2)
+     - 1,406
+     - 102.5
+
+.. list-table:: Repair-stage buffers by kind at FF
+   :header-rows: 1
+
+   * - Kind
+     - ``b8a``
+     - ``b9``
+   * - input stream data, from the ports
+     - 729.0
+     - 258.0
+   * - scan inputs
+     - 1,494.0
+     - 398.0
+   * - memory inputs
+     - 235.0
+     - 27.5
+   * - other data inputs
+     - 296.0
+     - 374.5
+
+The remaining groups of ``b9`` at FF are the input ports (216 load pins at a
+median of 12.2 ps), the line buffer's staging inputs behind the early input
+stream (135 buffers at 57.7 ps), and scan and data paths between branches
+(``results``, ``taps``, ``former``, ``lanes``). The ECO's 239 buffers are more
+than ``b8a``'s 24: its hold repair started from -8.5 ps on the extracted
+database (``b8a``: -3.6 ps).
