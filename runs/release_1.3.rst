@@ -390,7 +390,7 @@ Hold buffers of run ``b9`` (``hold_census.tcl``, FF):
      - 27.5
    * - other data inputs
      - 296.0
-     - 374.5
+     - 374.1
 
 The remaining groups of ``b9`` at FF are the input ports (216 load pins at a
 median of 12.2 ps), the line buffer's staging inputs behind the early input

@@ -23,6 +23,7 @@
 | `b8a`, release 1.2 | `b0e59c9` (flow `5c7fdc9`) | flow built at 833 ps; global route at 4 threads, then `make signoff` at 8; `signoff run --record` of both grades SIGNOFF PASS, then plain runs with the record committed SIGNOFF PASS (29 passed each); own clock check failed (insertion 351.7 ps) | +111.1 at 938 ps, +6.1 at 833 ps | | +9.1 at FF (func and shift) | 0 | 0 router; drc passed | 12,614.5 placed (11,627.9 at the floorplan) | `speed_grade_1200.rst`, `release_1.2.rst`, `b8a_*.rpt`, `b8a_stages_*.txt` |
 | `b8b`, attempt 2 | `b0e59c9` (flow of `6cfe643` with `remove_buffers` before placement) | global route, 4 threads | +2.2 at 833 ps after the global-route repair | | | 0 | | | `speed_grade_1200.rst` |
 | `b8c`, attempt 3 | the RTL copies of `runs/rtl_1200/` (flow `3aa8144`) | global route, 4 threads | +10.2 at 833 ps after the global-route repair | | | 0 | | | `speed_grade_1200.rst` |
+| Tree and chain trials e1 to h8 on `b8a`'s placed database | flows of this session (`4333477` to `9fe7cd2`) | clock tree to global route, 4 threads (h4 at 8) | h6: +11.1 at 833 ps after the global-route repair; h8: +10.0 | | h6: 1,058 hold buffers at repair and 109 at global route; h8: 838 and 100 | | | | `release_1.3.rst` |
 
 WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncertainty), with ideal clocks after the placer's
 own repair for the placement rows, and from `signoff run` on the extracted routed block for `b2`. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
