@@ -18,7 +18,11 @@ at SS by 103.52 ps on 182 endpoints, so release 1.1 holds the 1,066 MHz
 grade only. Release 1.2 (run ``b8a``) is signed off at both grades: setup
 +111.1 ps at 1,066 MHz and +6.1 ps at 1,200 MHz at SS, hold +9.1 ps at FF,
 and every port of its views within 1.47 ps of the netlist at both grades.
-The tables below give run ``b6``'s figures unless they name another run.
+Release 1.3 (run ``b9``) rebuilds the clock tree and the scan chains on the
+same placement: setup +118.4 ps and +13.4 ps at SS, hold +9.2 ps at FF, and
+348.7 ps of insertion delay at SS. A tile with release 1.3 should balance to
+run ``b9``'s clock figures below. The tables below give run ``b6``'s figures
+unless they name another run.
 
 Figures name the run that made them. Run ``b6`` is the signed-off run of
 release 1.1. Run ``b4`` is the signed-off run of release 1.0, and run
@@ -710,6 +714,22 @@ at both grades.
      - Insertion delay
      - Skew
      - Latest sink
+   * - Run ``b9``, SS
+     - 348.7 ps
+     - 69.5 ps
+     - ``former/read_slot_select[23]$_SDFF_PN0_``
+   * - Run ``b9``, FF
+     - 238.8 ps
+     - 53.6 ps
+     - ``former/read_slot_select[23]$_SDFF_PN0_``
+   * - Run ``b8a``, SS
+     - 351.7 ps
+     - 75.9 ps
+     - ``input_stream/beat_data[86]$_DFF_P_``
+   * - Run ``b8a``, FF
+     - 242.4 ps
+     - 59.1 ps
+     - ``input_stream/beat_data[86]$_DFF_P_``
    * - Run ``b6``, SS
      - 341.1 ps
      - 71.9 ps
@@ -750,8 +770,12 @@ and run ``b4``'s with 2.9 ps. Run ``b5``, the first build of release 1.1's
 RTL with run ``b4``'s flow, missed both at SS (382.1 and 103.8 ps) and skew at
 FF (80.2 ps); run ``b6``, with the tree's weaker buffers left out and the
 gates' shares split at their gaps, has 8.9 ps to spare on insertion at SS.
-A tile with release 1.1 should balance to run ``b6``'s figures, and one with
-release 1.0 or 1.0.1 to run ``b4``'s.
+Run ``b8a`` missed the insertion limit at SS by 1.7 ps, and run ``b9``
+meets it with 1.3 ps to spare. The mean clock arrival of the port budgets is
+294.6 ps at SS on run ``b9`` (293.8 ps on run ``b8a``), and the input stream's
+registers are clocked ahead of it. A tile with release 1.3 should balance to
+run ``b9``'s figures, one with release 1.2 to run ``b8a``'s, one with release
+1.1 to run ``b6``'s, and one with release 1.0 or 1.0.1 to run ``b4``'s.
 
 Port budgets
 ------------
