@@ -844,18 +844,23 @@ select with the least to spare.
 The clock tree is the same at both grades. Its insertion delay must stay at
 or under 350 ps and its skew at or under 80 ps at SS and FF, as at 1,066 MHz,
 since the neighbouring engines balance to it. Run ``b8a``'s tree, built as
-release 1.1's, reaches 351.7 ps at SS, 1.7 ps over, at the input stream's
-data registers, with 75.9 ps of skew, and this stays open.
+release 1.1's, reached 351.7 ps at SS, 1.7 ps over, at the input stream's
+data registers. Run ``b9``'s, built as the Clock tree chapter describes,
+reaches 348.7 ps at SS and 238.8 ps at FF, with 69.5 and 53.6 ps of skew. The
+drivers of more than 140 ps of slew are sized up in the repair after the
+tree, which gave the staging read select 13.4 ps at 833 ps on run ``b9``
+(6.1 ps on run ``b8a``).
 
 The faster grade changes three other figures. Repair at 833 ps could swap
-more cells to SLVT, whose share must stay at or under 32%; on run ``b8a`` it
-is 23.87%, against 23.84% on run ``b6``. Dynamic power rises
+more cells to SLVT, whose share must stay at or under 32%; on run ``b9`` it
+is 24.30%, against 23.87% on run ``b8a`` and 23.84% on run ``b6``. Dynamic
+power rises
 with the clock: the 1,200 MHz power figure runs the workload with ``clk`` at
 833 ps. The static IR drop of that grade takes every cell's power from that
 run and 3.4 mW in each SRAM in place of 3 mW, scaled with the access rate,
-and must stay within 3% on each rail. On run ``b8a`` the workload draws 99.4 mW
-at 1,066 MHz and 111.8 mW at 1,200 MHz, and the drop on VSS is 2.11% and
-2.37%.
+and must stay within 3% on each rail. On run ``b9`` the workload draws 99.8 mW
+at 1,066 MHz and 112.3 mW at 1,200 MHz, and the drop on VSS is 2.13% and
+2.40% (run ``b8a``: 99.4 and 111.8 mW, 2.11% and 2.37%).
 
 Power grid
 ----------

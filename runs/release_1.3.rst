@@ -398,3 +398,84 @@ stream (135 buffers at 57.7 ps), and scan and data paths between branches
 (``results``, ``taps``, ``former``, ``lanes``). The ECO's 239 buffers are more
 than ``b8a``'s 24: its hold repair started from -8.5 ps on the extracted
 database (``b8a``: -3.6 ps).
+
+Timing, power and area of run ``b9`` (``signoff run`` and ``make timing``),
+with run ``b8a``'s in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1,066 MHz
+     - 1,200 MHz
+   * - Setup WNS at SS, TNS
+     - +118.4 ps (+111.1), 0
+     - +13.4 ps (+6.1), 0
+   * - Hold at SS, TT, FF (func)
+     - +18.8, +16.9, +9.2 ps (+13.2, +13.9, +9.1)
+     - the same
+   * - Line-buffer read at SS
+     - +190.6 ps (+175.1)
+     - +85.6 ps (+70.1)
+   * - Power, workload
+     - 99.8 mW (99.4)
+     - 112.3 mW (111.8)
+   * - IR drop on VSS and VDD
+     - 2.13% and 1.11% (2.11% and 1.06%)
+     - 2.40% and 1.25% (2.37% and 1.19%)
+   * - Cells, cell area
+     - 88,148 (89,588), 12,518.7 um2 (12,614.5)
+     - the same
+   * - Wire
+     - 742,341 um (736,968)
+     - the same
+
+The worst path at 1,200 MHz is still the staging read select
+(``former/staging_read_select[2]`` to ``former/g_row[8].ahead_register[2]``,
+``runs/b9_setup_1200_func_slow.rpt``). Its inverter of fanout 10 is now an
+INVx2 at 77.6 ps of slew (an INVx1 at 249.9 ps in ``b8a``), and the path
+keeps 13.4 ps, over the ECO's own margin of 10 ps. Its launch register is a
+free register, clocked 35.1 ps after its capturing register.
+
+Sign-off
+--------
+
+``signoff run --record`` of each grade on run ``b9``'s build, from a second
+clone of ``0a20cf7`` beside the locked files, wrote ``runs/signoff.csv``
+(commit ``f0fde54``) and ended in ``SIGNOFF PASS dwc: 28 passed`` and
+``SIGNOFF PASS dwc_1200: 28 passed`` (not applicable: frozen, antenna,
+rebuilt, levels, faults, record). The plain ``signoff run`` of each grade inside ``make signoff``
+compared with release 1.2's record, within the command's tolerances, and
+ended in ``SIGNOFF PASS dwc: 29 passed`` and ``SIGNOFF PASS dwc_1200: 29
+passed`` (not applicable: frozen, antenna, rebuilt, levels, faults).
+``make signoff`` then ended in ``failed: none``::
+
+   clock: insertion 348.7 ps, limit 350 ps
+   clock: skew 69.5 ps, limit 80 ps
+   clock: insertion 238.8 ps, limit 350 ps       (fast corner)
+   clock: skew 53.6 ps, limit 80 ps
+   slvt: 21423 of 88148 cells are SLVT, 24.30%, limit 32%
+   utilization: 53.45%, target 53 to 55%
+   timing: 611 port slacks against the netlist, largest difference 1.57 ps
+   PASS scan shift: 16 chains, 734 bits each, 1404 shifts
+   own checks: 7 run, failed: none
+   make signoff: failed: none
+
+The own checks ran at each grade with the same figures, and the hand-off
+check at each grade read at most 1.57 ps at SS and 1.48 ps at FF (func), and
+1.52 and 1.44 ps (test mode). @@PLAIN2@@
+
+Not checked
+-----------
+
+- The margin of 10 ps for the repair stage's hold rests on run ``b8a``'s
+  tree, at FF and in the functional mode (review finding K8). Run ``b9``'s
+  ECO started from -8.5 ps of hold on the extracted database and put in 239
+  buffers; which branches lost the most between the repair stage and the
+  extraction was not traced.
+- The flow after the release (commit ``9fe7cd2``) was judged at global route
+  on run ``b8a``'s placement only (trial ``h8``); its ECO, final database and
+  sign-off were not run.
+- The insertion margin of the Specification rests on two runs (``b6`` and
+  ``b8a``); run ``b9`` moved its latest sink from 360.0 ps at the tree stage
+  to 348.7 ps at sign-off (-11.3 ps).

@@ -7,13 +7,14 @@ lanes of nine multipliers, a line buffer of eight 256x64 SRAM macros and a coeff
 is signed off at two speed grades: 1,066 MHz (`clk` at 938 ps, configuration `signoff/dwc.toml`) and 1,200 MHz
 (833 ps, `signoff/dwc_1200.toml`), with the same function, cycle counts and port budgets.
 
-<img src="runs/units_b8a.png" width="480" alt="Placed units of run b8a">
+<img src="runs/units_b9.png" width="480" alt="Placed units of run b9">
 
-Run `b8a` (release 1.2) by unit: line buffer (blue) and coefficient store (purple), with their macros in two rows on
+Run `b9` (release 1.3) by unit: line buffer (blue) and coefficient store (purple), with their macros in two rows on
 the west side; window former and tap select (green) between the memory rows; lanes (orange); FIFO and requantizers
-(red); I/O (teal); control and clock (grey). Its routed layout is `runs/routed_b8a.png`; run `b6`'s (release 1.1)
-are `runs/units_b6.png` and `runs/routed_b6.png`, and run `b4`'s (release 1.0) `runs/units_b4.png`,
-`runs/routed_b4.png` and the congestion of its global route `runs/congestion_b4.png`.
+(red); I/O (teal); control and clock (grey). Its routed layout is `runs/routed_b9.png`. Run `b8a`'s (release 1.2)
+are `runs/units_b8a.png` and `runs/routed_b8a.png`, run `b6`'s (release 1.1) `runs/units_b6.png` and
+`runs/routed_b6.png`, and run `b4`'s (release 1.0) `runs/units_b4.png`, `runs/routed_b4.png` and the congestion of
+its global route `runs/congestion_b4.png`.
 
 ## Releases
 
@@ -70,6 +71,25 @@ both grades (every port of the views within 1.47 ps), the scan shift passed (16 
 item, the clock insertion delay at SS, 351.7 ps against 350 ps (below). The record is
 `runs/release_1.2.rst`, and the attempts and the before figures are in `runs/speed_grade_1200.rst`.
 
+Release 1.3 (tag `v1.3`, commit `0a20cf7`) builds the clock tree and the scan chains again on release 1.2's RTL,
+with the function unchanged. After the tree is built, the input stream's clock gates are moved on the tree 50 ps
+ahead of the mean clock arrival, the memory drivers 25 ps, and late gates and free leaves towards the mean; the
+chains take the flops by clock branch and leaf, from the latest clock at FF; the repair after the tree holds 10 ps
+of hold margin; and drivers over 140 ps of slew take the next drive. The plan was reviewed once
+(`doc/design_review.rst`, K1 to K9). It is backed by run `b9`: `make signoff THREADS=8` on a clean clone of
+`0a20cf7` beside the locked files with an empty `build/`, started once and run to its end. Its synthesis to
+placement are byte for byte those of run `b8a`. `signoff run --record` of each grade on that build wrote
+`runs/signoff.csv` and ended in `SIGNOFF PASS dwc: 28 passed` and `SIGNOFF PASS dwc_1200: 28 passed` (not
+applicable: frozen, antenna, rebuilt, levels, faults, record). The plain `signoff run` of each grade inside `make signoff`, which compared with release 1.2's record within its tolerances, ended in `SIGNOFF PASS dwc: 29 passed` and `SIGNOFF PASS dwc_1200: 29 passed`, `record` among them, and `make signoff` ended in `failed: none`: the hand-off check, the own checks at both grades and the scan shift (16 chains, 734 bits each) passed. The clock insertion delay is 348.7 ps at SS
+(release 1.2: 351.7 ps), setup at 1,200 MHz +13.4 ps (release 1.2: +6.1 ps), and the hold buffers 1,406 in all
+(release 1.2: 2,830). The record is `runs/release_1.3.rst`, with the trials on run `b8a`'s placement.
+
+After the release, commit `9fe7cd2` takes the chains' branches by bands from the latest clock (K7), repairs hold
+again after the repair stage's legalization (K9), and keeps a tree move from an instance that carries another
+branch. On run `b8a`'s placement (trial `h8`) that gave 838 hold buffers at the repair and 100 at global route,
+against release 1.3's 1,058 and 109, and 357.4 ps at the tree stage against 360.1 ps. It has not been built to
+sign-off.
+
 Run `b5`, the first build of the new RTL with release 1.0's flow (`runs/b5_trial_1.1.rst`), met timing but missed
 the clock: 382.1 ps of insertion and 103.8 ps of skew at SS, and a port register 55.8 ps from the mean. The flow of
 release 1.1 leaves the weaker buffers out of the tree and splits a clock gate's registers at their gaps (insertion
@@ -79,10 +99,11 @@ point of 54% (53.45% on the new netlist).
 
 ## Targets and results
 
-The rows below are release 1.2's: the testbench rows from the RTL on main, the sign-off rows from run `b8a`, built
-from commit `5c7fdc9` (flow) on release 1.1's RTL, one layout judged at each grade. Release 1.1's figures (run
-`b6`) are in `runs/release_1.1.rst` and `runs/release_1.2.rst`, release 1.0's (run `b4`) in `runs/release_1.0.rst`.
-Timing figures come from `signoff run` on the extracted routed block; `make timing` reads the same to 0.1 ps.
+The rows below are release 1.3's: the testbench rows from the RTL on main, the sign-off rows from run `b9`, built
+from commit `0a20cf7` on release 1.1's RTL, one layout judged at each grade. Release 1.2's figures (run `b8a`) stand
+beside those that moved; release 1.1's (run `b6`) are in `runs/release_1.1.rst` and `runs/release_1.2.rst`, release
+1.0's (run `b4`) in `runs/release_1.0.rst`. Timing figures come from `signoff run` on the extracted routed block;
+`make timing` reads the same to 0.1 ps.
 
 | Target | Limit | 1,066 MHz (938 ps) | 1,200 MHz (833 ps) | From |
 |---|---|---|---|---|
@@ -90,22 +111,25 @@ Timing figures come from `signoff run` on the extracted routed block; `make timi
 | Latency, 3x3, rows of row steps with input | at most 20 cycles | 18 | 18 | testbench `latency`, commit `837832e` |
 | Latency, bottom rows of a frame, one channel | at most 20 cycles | 29 at 3x3, 40, 51 and 62 at 5x5 to 9x9, missed, each at the floor of issue in output order (`18 + 11h`) | the same | testbench `latency`, commit `837832e` |
 | Latency, bottom rows of a frame, quarter mix | at most 20 cycles | 348, 623, 810 and 898 at 3x3 to 9x9, missed; in-order floors 106, 458, 722 and 898 | the same | testbench `latency`, commit `837832e` |
-| Setup, SS, 5% OCV, extracted | 0 ps | +111.1 ps (func), +7,509.9 ps (shift); release 1.1: +1.5 ps | +6.1 ps (func); release 1.1's layout: -103.5 ps | `signoff run`, run `b8a` |
-| Hold, SS, TT and FF | 0 ps | +13.2, +13.9 and +9.1 ps (func), +9.1 ps at FF (shift) | the same | `signoff run`, run `b8a` |
-| Line-buffer read, macro to window register | one cycle, no exception | +175.1 ps at SS, +334.9 ps at FF | +70.1 ps at SS, +229.9 ps at FF | `make timing`, run `b8a` |
-| Clock insertion delay | at most 350 ps | 351.7 ps at SS, missed by 1.7 ps (36 of 10,724 sinks over, the latest `input_stream/beat_data[86]`); 242.4 ps at FF; release 1.1: 341.1 ps at SS | the same tree | own clock check on run `b8a`'s final database |
-| Clock skew | at most 80 ps | 75.9 ps at SS, 59.1 ps at FF | the same tree | as above |
-| Clock-pin slew at TT | at most 60 ps | 27.1 ps | 27.1 ps | `signoff run`, clocks, run `b8a` |
-| Slew at SS | at most 320 ps | 309.9 ps | 309.9 ps | `signoff run`, electrical, run `b8a` |
-| IR drop | at most 3% | 2.11% on VSS, 1.06% on VDD (3 mW a memory) | 2.37% on VSS, 1.19% on VDD (3.4 mW a memory) | `signoff run`, ir, run `b8a` |
-| Power, workload | none | 99.4 mW | 111.8 mW | `signoff run`, power, run `b8a` |
-| SLVT share | at most 32% | 23.87% | the same cells | own check, run `b8a` |
-| Hold buffers | none | 2,754 after the tree, 52 at global route, 24 in the ECO | the same | stage logs, run `b8a` |
-| Utilization at the floorplan | 54% at RTL freeze | 53.45% on release 1.1's netlist, frozen die 236.736 x 157.824 um | the same | own check, run `b8a` |
-| Routing | no violation | 0 router violations after the route and the ECO; drc check passed | the same | `signoff run`, run `b8a` |
-| Liberty views against the netlist and sign-off | each port within 5 ps | 1.46 ps at SS, 1.47 ps at FF (func); 1.42 and 1.43 ps (test mode); each at both grades | the same views | `make handoff-check`, run `b8a` |
-| Withdrawn memory shape | in no view | no `fakeram_256x128` in the hand-off files | the same | own check, run `b8a` |
-| CI | about 20 minutes | 2,401 s on commit `c0d9174`, from a clean clone with an empty HOME, passed; later commits change only the stages after the ECO (`flow/flow.mk`, `vt.tcl`, `final.tcl`), documents and records | | `.ci/run` |
+| Setup, SS, 5% OCV, extracted | 0 ps | +118.4 ps (func), +7,505.6 ps (shift); release 1.2: +111.1 ps | +13.4 ps (func); release 1.2: +6.1 ps | `signoff run`, run `b9` |
+| Hold, SS, TT and FF | 0 ps | +18.8, +16.9 and +9.2 ps (func), +9.2 ps at FF (shift); release 1.2: +13.2, +13.9 and +9.1 ps | the same | `signoff run`, run `b9` |
+| Line-buffer read, macro to window register | one cycle, no exception | +190.6 ps at SS, +358.8 ps at FF; release 1.2: +175.1 ps at SS | +85.6 ps at SS, +253.8 ps at FF; release 1.2: +70.1 ps at SS | `make timing`, run `b9` |
+| Clock insertion delay | at most 350 ps | 348.7 ps at SS (the latest `former/read_slot_select[23]`, a free register), 238.8 ps at FF; release 1.2: 351.7 ps at SS, missed | the same tree | `flow/scripts/clock_report.tcl` on run `b9`'s final database; own clock check passed at both grades |
+| Clock skew | at most 80 ps | 69.5 ps at SS, 53.6 ps at FF; release 1.2: 75.9 and 59.1 ps | the same tree | as above |
+| Port skew | at most 46.9 ps (41.7 ps at 1,200 MHz) | 31.4 ps at SS; release 1.2: 33.4 ps | 31.4 ps | `signoff run`, clocks, run `b9` |
+| Clock-pin slew at TT | at most 60 ps | 27.6 ps | 27.6 ps | `signoff run`, clocks, run `b9` |
+| Slew at SS | at most 320 ps | 292.8 ps; release 1.2: 309.9 ps | 292.8 ps | `signoff run`, electrical, run `b9` |
+| IR drop | at most 3% | 2.13% on VSS, 1.11% on VDD (3 mW a memory) | 2.40% on VSS, 1.25% on VDD (3.4 mW a memory) | `signoff run`, ir, run `b9` |
+| Power, workload | none | 99.8 mW; release 1.2: 99.4 mW | 112.3 mW; release 1.2: 111.8 mW | `signoff run`, power, run `b9` |
+| Cells and cell area | none | 88,148 cells, 12,518.7 um2; release 1.2: 89,588 and 12,614.5 um2 | the same | `signoff run`, run `b9` |
+| SLVT share | at most 32% | 24.30%; release 1.2: 23.87% | the same cells | own check, run `b9` |
+| Hold buffers | at most 1,000 after the tree | 1,058 after the tree, 109 at global route, 239 in the ECO (1,406, 102.5 um2), missed; release 1.2: 2,754, 52 and 24 (2,830, 206.3 um2) | the same | stage logs and `flow/scripts/hold_census.tcl`, run `b9` |
+| Utilization at the floorplan | 54% at RTL freeze | 53.45% on release 1.1's netlist, frozen die 236.736 x 157.824 um | the same | own check, run `b9` |
+| Routing | no violation | 0 router violations after the route and the ECO; drc check passed | the same | `signoff run`, run `b9` |
+| Liberty views against the netlist and sign-off | each port within 5 ps | 1.57 ps at SS, 1.48 ps at FF (func); 1.52 and 1.44 ps (test mode); each at both grades | the same views | `make handoff-check`, run `b9` |
+| Withdrawn memory shape | in no view | no `fakeram_256x128` in the hand-off files | the same | own check, run `b9` |
+| Scan shift | every chain | 16 chains of 669 or 670 flops, 734 bits each through every chain | | `make scan-shift`, run `b9` |
+| CI | about 20 minutes | 1,707 s on commit `0a20cf7`, from a clean clone with an empty HOME, passed; later commits change the stages after placement, documents and records | | `.ci/run` |
 
 ## Status
 
@@ -113,9 +137,10 @@ Closed: the closure of every sign-off miss (timing correlation, clock tree, setu
 chain, electrical, DRC), the hand-off views with their timing check, the acceptance figures of one `make signoff`
 run, the integration notes, release 1.0, release 1.0.1 (Liberty views set from the block's timing, test-mode
 views, their check, the record of run `b4`), release 1.1 (the group scheduler's overlapped row steps, with the
-one-channel bottom rows at their in-order floor, signed off in run `b6`), and release 1.2 (the 1,200 MHz grade on
-the same layout as the 1,066 MHz grade, both signed off in run `b8a`, with the stage budgets of the Specification's
-Speed grades chapter and their review, G1 to G7 in `doc/design_review.rst`).
+one-channel bottom rows at their in-order floor, signed off in run `b6`), release 1.2 (the 1,200 MHz grade on
+the same layout as the 1,066 MHz grade, both signed off in run `b8a`) and release 1.3 (the clock tree within
+350 ps at SS, 348.7 ps, the chains by clock branch and leaf, and 13.4 ps of setup at 1,200 MHz, signed off in run
+`b9`, with the plan's review K1 to K9 in `doc/design_review.rst`).
 
 The ECO stage reads the routed SPEF, repairs slew, setup and hold (10 ps of hold margin), splits by the routed SPEF
 the far loads of any net still over the slew limit (the resizer re-estimates a net from its global route, which read
@@ -126,6 +151,23 @@ stage gives a register that the tree builder hung on a branch net a clock buffer
 clock-pin slew at TT on `lane_reset/rst_local_n`).
 
 Open:
+- The hold buffers after the tree are 1,406 in release 1.3 (1,058 at the repair, 109 at global route, 239 in the
+  ECO) against an aim of at most 1,000. At FF the repair's remain on the input ports (258, the input stream's
+  third gate clone reached only 27 ps of lead), on the staging registers' inputs behind the early input stream
+  (135), and on scan and data paths between branches. The ECO's 239 came from -8.5 ps of hold on the extracted
+  database, against -3.6 ps in release 1.2; the cause was not traced. The flow after the release (commit
+  `9fe7cd2`, trial `h8`) reached 838 and 100 before the ECO, not built further.
+- The insertion delay has 1.3 ps to spare at SS (348.7 ps), where the plan asked for a stated margin. Its latest
+  sinks are free registers of the window former behind a leaf that the tree stage moved onto another leaf's net,
+  which the second pass then moved behind a delay buffer; the flow after the release stops such a nested move.
+  The tree stage read 360.1 ps, over the 357 ps that the Specification allows for a final 350 ps.
+- The free registers keep their own subtree, which leaves the trunk beside the root (review finding G6): in trials
+  `f1` to `g4` clusters of them on the gates' tree became the latest sinks (367.9 ps at the tree stage) and did not
+  lower the hold buffers. The staging-select path, the worst at 1,200 MHz (+13.4 ps), still launches from that
+  subtree, 35.1 ps after its capturing register.
+- Review findings K1 (a lead of about 59 ps for the input stream at SS), K2 (a check of each moved group's lead),
+  K4 (a skew check in the tree stage) and K8 (a hold margin taken from all endpoints, both modes and both corners)
+  are open; `doc/design_review.rst` gives each case.
 - Bottom output rows of a frame miss the 20-cycle bound: 29 cycles at 3x3 for one channel, which is the floor of an
   engine that issues in output order (`18 + 11h`: 29, 40, 51, 62). An engine with a reorder buffer could reach
   `14 + 4(h+1)` (22 to 34), still above 20, and no lane count from 6 to 10 brings 5x5 to 9x9 within it. In the
@@ -135,29 +177,15 @@ Open:
   row steps with input (18 cycles).
 - Mutant survivor `commit_rows[4]` stuck at 1: it changes no port; a check on the macro enables catches it but must
   reach inside the design, which the testbench may not do.
-- CI takes 37 to 47 minutes (placement time varies with the machine's load), over its aim of 20: placement's two timing passes take 91% of placement, and their
-  single-core buffer sweeps 72% (`runs/placement_time.rst`); they set the placement, so they stay. Taking the
-  synthesis buffers out before placement cut it from 1,738 to 277 s at 4 threads in attempt 2 of
-  `runs/speed_grade_1200.rst`, but left the layout 8 ps short of the global-route margin at 833 ps, so it was not taken.
-- Release 1.2 has 6.1 ps of setup to spare at 1,200 MHz (111.1 ps at 1,066 MHz), on the path that was the worst
-  of releases 1.0 and 1.1, from the window former's staging select into a window register of row 8. Its launch
-  register sits on the free registers' subtree, about 34 ps later than the capturing register (review finding G6),
-  and the RTL copies of that select in `runs/rtl_1200/` were worked out but are not in the RTL, since no report
-  called for them.
-- The clock insertion delay of release 1.2 is 351.7 ps at SS, 1.7 ps over the 350 ps that the own check holds at
-  both grades: 36 of 10,724 sinks lie over 350 ps, the latest the input stream's data registers
-  (`input_stream/beat_data[86]`), behind their clock gate at the west edge. Skew (75.9 ps), the port skew of
-  sign-off (33.4 ps against 41.7 ps at 1,200 MHz) and every sign-off check pass. Release 1.1's tree, built the same
-  way on the layout of 938 ps, reached 341.1 ps; the tree was not built again in this release.
-- The repair after the tree puts in about 2,750 hold buffers; their causes and what the tree, the chain order or the
-  margin could remove are in `runs/hold_buffers_b6.rst`, and none of those remedies was built.
+- CI takes 1,707 s on commit `0a20cf7`, over its aim of 20 minutes: placement's two timing passes take most of it
+  (`runs/placement_time.rst`). Taking the synthesis buffers out before placement cut placement from 1,738 to 277 s
+  at 4 threads in attempt 2 of `runs/speed_grade_1200.rst`, but left the layout 8 ps short of the global-route
+  margin at 833 ps, so it was not taken.
 - Run `b7`, the repeat of release 1.1 from its tag, was stopped after detailed routing, which it repeated byte for
   byte; its ECO and sign-off were not run (`runs/release_1.1.rst`).
 - The trim of the tree's delay buffers counts only buffers whose name starts with `delaybuf`, and the tree builder
   also names some inside a module (`results/delaybuf_0_clk`). On run `b5`'s placement, counting them too left the
   tree as it was (trial e8 in `runs/b5_trial_1.1.rst`), so the flow was left unchanged.
-- A stage's content stamp holds its inputs' paths as well as their content, so a build folder used from a checkout
-  at another path is built again from synthesis.
 - The Liberty views' port arcs are timed at the slews that the constraints' `BUFx2` drivers give at the pins; a
   tile whose drivers give other slews reads them at these. `test_mode` has no arcs in any view, since each view ties
   it.
@@ -194,6 +222,7 @@ as signed off. The constraints source `/opt/signoff/sdc.tcl` for the mean clock 
 | `make final` | Clock tree, stitching, repair, global and detailed routing, ECO, final database and GDS |
 | `make handoff` | GDS, LEF, Liberty of each mode and corner (max and min), netlist, SPEF and the SDC of each grade, mode and corner in `build/handoff/` |
 | `make stages` | The worst path of each pipeline stage at SS, at each grade's period, in `build/dwc/reports/` |
+| `make census` | Hold buffers of each stage by cause and unit, and clock arrival by branch on the tree stage's and the final database, at SS and FF, in `build/dwc/reports/` |
 | `make own-checks` | The project's own checks on the databases in `build/dwc/` |
 | `make scan-shift` | The scan shift simulation on the routed netlist |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` of both grades side by side, the acceptance figures (window latencies, line-buffer read, timing of each grade), the hand-off check and the own checks at each grade, and the scan shift |
@@ -204,4 +233,4 @@ the flow through global placement and the floorplan check with `signoff run --ea
 content of its inputs changes, and every result is rebuilt from the committed files. `build/` may be a link to a
 cache folder. `make signoff` of run `b4` took 3 h 20 min on 8 threads, of which placement 33 minutes, detailed
 routing 45 minutes, the ECO 49 minutes and `signoff run` 21 minutes; in run `b6` placement took 27 minutes,
-detailed routing 40 and the ECO 47.
+detailed routing 40 and the ECO 47, and in run `b9` placement 23, detailed routing 38 and the ECO 38.

@@ -23,6 +23,7 @@
 | `b8a`, release 1.2 | `b0e59c9` (flow `5c7fdc9`) | flow built at 833 ps; global route at 4 threads, then `make signoff` at 8; `signoff run --record` of both grades SIGNOFF PASS, then plain runs with the record committed SIGNOFF PASS (29 passed each); own clock check failed (insertion 351.7 ps) | +111.1 at 938 ps, +6.1 at 833 ps | | +9.1 at FF (func and shift) | 0 | 0 router; drc passed | 12,614.5 placed (11,627.9 at the floorplan) | `speed_grade_1200.rst`, `release_1.2.rst`, `b8a_*.rpt`, `b8a_stages_*.txt` |
 | `b8b`, attempt 2 | `b0e59c9` (flow of `6cfe643` with `remove_buffers` before placement) | global route, 4 threads | +2.2 at 833 ps after the global-route repair | | | 0 | | | `speed_grade_1200.rst` |
 | `b8c`, attempt 3 | the RTL copies of `runs/rtl_1200/` (flow `3aa8144`) | global route, 4 threads | +10.2 at 833 ps after the global-route repair | | | 0 | | | `speed_grade_1200.rst` |
+| `b9`, release 1.3 | `b0e59c9` (flow `0a20cf7`) | `make signoff THREADS=8` on a clean clone beside the locked files; `signoff run --record` of both grades SIGNOFF PASS (28 passed each); the plain runs inside `make signoff` SIGNOFF PASS (29 passed each, `record` against release 1.2's within its tolerances); hand-off check, own checks (insertion 348.7 ps, skew 69.5 ps at SS) and scan shift passed | +118.4 at 938 ps, +13.4 at 833 ps | 0 | +9.2 at FF (func and shift) | 0 | 0 router; drc passed | 12,518.7 placed | `release_1.3.rst`, `b9_*.rpt`, `b9_clock_final_*.txt`, `b9_census_fast.txt` |
 | Tree and chain trials e1 to h8 on `b8a`'s placed database | flows of this session (`4333477` to `9fe7cd2`) | clock tree to global route, 4 threads (h4 at 8) | h6: +11.1 at 833 ps after the global-route repair; h8: +10.0 | | h6: 1,058 hold buffers at repair and 109 at global route; h8: 838 and 100 | | | | `release_1.3.rst` |
 
 WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncertainty), with ideal clocks after the placer's
@@ -31,4 +32,7 @@ own repair for the placement rows, and from `signoff run` on the extracted route
 empty HOME, as CI runs (synthesis 161 s, scan 11 s, floorplan 9 s, grid 49 s, placement 1,618 s at 8 threads).
 `routed_dwc.png` is the routed block of run `b2`. `signoff.csv` held the figures of run `b6`'s sign-off (release 1.1), written by `signoff run --record` on its build, from commit `4d373eb` to `0500aed`, and run `b4`'s before. `routed_b4.png`, `units_b4.png` and `congestion_b4.png` are pictures of run `b4`, and `routed_b6.png` and `units_b6.png` of run `b6`, written by the flow's final stage.
 `routed_b8a.png`, `units_b8a.png`, `b8a_*.rpt` and `b8a_stages_*.txt` were written by run `b8a`'s final, timing and
-stage-table steps (`make timing`, `make stages`) and copied here; `signoff.csv` now holds run `b8a`'s figures at both grades.
+stage-table steps (`make timing`, `make stages`) and copied here. `routed_b9.png`, `units_b9.png` and `b9_*.rpt`
+come from run `b9`'s final and timing steps, and `b9_clock_final_*.txt` and `b9_census_fast.txt` from
+`flow/scripts/clock_report.tcl` and `flow/scripts/hold_census.tcl` on its databases (shortened); `signoff.csv` held
+run `b8a`'s figures at both grades from `0500aed` and now holds run `b9`'s.
