@@ -77,12 +77,16 @@ ahead of the mean clock arrival, the memory drivers 25 ps, and late gates and fr
 chains take the flops by clock branch and leaf, from the latest clock at FF; the repair after the tree holds 10 ps
 of hold margin; and drivers over 140 ps of slew take the next drive. The plan was reviewed once
 (`doc/design_review.rst`, K1 to K9). It is backed by run `b9`: `make signoff THREADS=8` on a clean clone of
-`0a20cf7` beside the locked files with an empty `build/`, started once and run to its end. Its synthesis to
-placement are byte for byte those of run `b8a`. `signoff run --record` of each grade on that build wrote
-`runs/signoff.csv` and ended in `SIGNOFF PASS dwc: 28 passed` and `SIGNOFF PASS dwc_1200: 28 passed` (not
-applicable: frozen, antenna, rebuilt, levels, faults, record). The plain `signoff run` of each grade inside `make signoff`, which compared with release 1.2's record within its tolerances, ended in `SIGNOFF PASS dwc: 29 passed` and `SIGNOFF PASS dwc_1200: 29 passed`, `record` among them, and `make signoff` ended in `failed: none`: the hand-off check, the own checks at both grades and the scan shift (16 chains, 734 bits each) passed. The clock insertion delay is 348.7 ps at SS
-(release 1.2: 351.7 ps), setup at 1,200 MHz +13.4 ps (release 1.2: +6.1 ps), and the hold buffers 1,406 in all
-(release 1.2: 2,830). The record is `runs/release_1.3.rst`, with the trials on run `b8a`'s placement.
+`0a20cf7` beside the locked files with an empty `build/`, started once and run to its end. Its databases from
+synthesis to placement are byte for byte those of run `b8a`. `signoff run --record` of each grade on that build
+wrote `runs/signoff.csv` and ended in `SIGNOFF PASS dwc: 28 passed` and `SIGNOFF PASS dwc_1200: 28 passed` (not
+applicable: frozen, antenna, rebuilt, levels, faults, record). The plain `signoff run` of each grade inside `make
+signoff`, which compared with release 1.2's record within its tolerances, ended in `SIGNOFF PASS dwc: 29 passed`
+and `SIGNOFF PASS dwc_1200: 29 passed`, `record` among them, and `make signoff` ended in `failed: none`: the
+hand-off check, the own checks at both grades and the scan shift (16 chains, 734 bits each) passed. The clock
+insertion delay is 348.7 ps at SS (release 1.2: 351.7 ps), setup at 1,200 MHz +13.4 ps (release 1.2: +6.1 ps), and
+the hold buffers 1,406 in all (release 1.2: 2,830). The record is `runs/release_1.3.rst`, with the trials on run
+`b8a`'s placement.
 
 After the release, commit `9fe7cd2` takes the chains' branches by bands from the latest clock (K7), repairs hold
 again after the repair stage's legalization (K9), and keeps a tree move from an instance that carries another
