@@ -245,7 +245,7 @@ says which fix is in release 1.3 and which came after it.
      - The port hold check launches at the reference register's early arrival and captures at the input register's late arrival, so 40 ps of lead on late arrival at SS is too little. In ``h4`` at FF ``in_tdata[45]`` to ``input_stream/beat_data[45]`` had -36.1 ps, and even the clone that moved 24 ps kept -16.6 ps; about 59 ps at SS is needed.
      - serious
      - Release 1.3 gives the input stream 50 ps. A lead of 60 ps was tried on the tree stage (trial ``h7``) and reached 41.9 ps, since the nets near the west edge limit it; the lead is not raised in release 1.3.
-     - ``make census`` on the release run (input-stream port buffers)
+     - ``hold_census.tcl`` on run ``b9``: 258 buffers on the input ports at the repair stage (729 on run ``b8a``), open
    * - K2
      - A move that finds no better net is skipped without a message, and nothing checks the leads afterwards. In ``h4`` nine of 16 staging gates and two of three input gates ended within 5 ps of the mean.
      - serious
@@ -255,17 +255,17 @@ says which fix is in release 1.3 and which came after it.
      - The line buffer's memories are written from ``buffer/write_data`` and ``buffer/write_address`` behind ``buffer/write_gate``, which did not move, so the staging branches moved early launched into them (278 buffers in ``h4``, 250 on ``write_data``).
      - serious
      - The staging registers stay at the mean in release 1.3 (commit ``0a20cf7``).
-     - ``make census`` on the release run (line buffer data inputs)
+     - ``hold_census.tcl`` on run ``b9``: 135 buffers on the line buffer's staging inputs at the repair stage
    * - K4
      - A move was kept whenever it landed nearer its target, with no bound on overshoot: ``g_staging[1].g_beat[1]`` went to 276.0 ps against about 303.5 ps, and the tree stage spanned 86.5 ps at SS (84.0 ps in ``h1``).
      - serious
      - No move aims more than 5 ps ahead of its target or lands more than 10 ps ahead (commit ``b0e2d4f``). The tree stage has no skew check of its own; the own clock check reads skew at SS and FF on the final database.
-     - ``make own-clock`` on the release run's final database
+     - ``make own-clock`` on run ``b9``'s final database: skew 69.5 ps at SS and 53.6 ps at FF
    * - K5
      - The insertion margin compared the latest sink at the tree stage with a different latest sink at sign-off. Sink by sink, ``b8a``'s final latest sink moved only 7 to 8.5 ps, so ``h4``'s 361.8 ps would end near 353 ps. The stage's figure also left out the memory clock pins.
      - serious
      - The chapter now derives the allowance sink by sink (about 357 ps at the tree stage). ``clock_report.tcl`` counts the memory clock pins. The tree stage of release 1.3 reads 360.1 ps on ``b8a``'s placement (trial ``h6``), over that allowance, so the final figure is expected near 350 ps.
-     - ``make own-clock`` on the release run's final database
+     - ``make own-clock`` on run ``b9``'s final database: 348.7 ps at SS, 1.3 ps to spare
    * - K6
      - The repeater nets made by early moves took late branches too, so one net carried two branches of 105 to 128 um (``memory_clock_0`` with ``former/g_row[8].window_gate``), and the memories ended 1.7 to 3.9 ps later than judged. Leaf buffers of the main tree that drive gates move too, which the chapter did not say.
      - moderate
@@ -280,7 +280,7 @@ says which fix is in release 1.3 and which came after it.
      - The 9.1 ps loss is the largest among endpoints already within 20 ps of hold slack. Endpoints between 20 and 30 ps lost up to 13.5 ps, the largest loss over all endpoints was 31.8 ps, and the data cover FF and the functional mode on ``b8a``'s tree only.
      - serious
      - The chapter states what the figure covers. The margin stays at 10 ps, since the global-route stage and the ECO repair hold again to 10 ps on their own parasitics, the ECO on extracted ones; sign-off hold on the release run shows whether that holds.
-     - ``signoff run`` of both grades, timing (hold at FF); hold dump of the release run's repair and final databases
+     - ``signoff run`` of both grades on run ``b9``: hold +9.2 ps at FF; its ECO started from -8.5 ps and added 239 buffers, open
    * - K9
      - The repair stage's hold repair ends at 10 ps, but after detailed placement ``h4`` read 4.58 ps, and global route then added 135 hold buffers (52 in ``b8a``).
      - moderate
