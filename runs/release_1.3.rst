@@ -463,7 +463,10 @@ passed`` (not applicable: frozen, antenna, rebuilt, levels, faults).
 
 The own checks ran at each grade with the same figures, and the hand-off
 check at each grade read at most 1.57 ps at SS and 1.48 ps at FF (func), and
-1.52 and 1.44 ps (test mode). @@PLAIN2@@
+1.52 and 1.44 ps (test mode). A plain ``signoff run`` of each grade with run
+``b9``'s own record committed (``f0fde54``), on the same build from a second
+clone, ended in ``SIGNOFF PASS dwc: 29 passed`` and ``SIGNOFF PASS dwc_1200:
+29 passed``, ``record`` among them.
 
 Not checked
 -----------

@@ -80,7 +80,8 @@ of hold margin; and drivers over 140 ps of slew take the next drive. The plan wa
 `0a20cf7` beside the locked files with an empty `build/`, started once and run to its end. Its databases from
 synthesis to placement are byte for byte those of run `b8a`. `signoff run --record` of each grade on that build
 wrote `runs/signoff.csv` and ended in `SIGNOFF PASS dwc: 28 passed` and `SIGNOFF PASS dwc_1200: 28 passed` (not
-applicable: frozen, antenna, rebuilt, levels, faults, record). The plain `signoff run` of each grade inside `make
+applicable: frozen, antenna, rebuilt, levels, faults, record). A plain run of each grade with that record committed (`f0fde54`) ended in
+`SIGNOFF PASS dwc: 29 passed` and `SIGNOFF PASS dwc_1200: 29 passed`. The plain `signoff run` of each grade inside `make
 signoff`, which compared with release 1.2's record within its tolerances, ended in `SIGNOFF PASS dwc: 29 passed`
 and `SIGNOFF PASS dwc_1200: 29 passed`, `record` among them, and `make signoff` ended in `failed: none`: the
 hand-off check, the own checks at both grades and the scan shift (16 chains, 734 bits each) passed. The clock
