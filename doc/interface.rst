@@ -220,9 +220,10 @@ The packet is accepted as a whole when its last beat arrives with
 * a beat with ``in_tuser`` low arrives as beat 1 to ``W`` of the packet.
 
 ``cfg_error`` rises within four cycles of the beat that makes a packet
-malformed. After that beat the engine discards beats up to and including the
-next beat with ``in_tlast`` high, and the next beat with ``in_tuser`` high
-then starts a configuration packet. ``cfg_error`` stays high, and data beats
+malformed; for a header, counted from the cycle in which it leaves the input
+register. After that beat, unless it has ``in_tlast`` high itself, the engine
+discards beats up to and including the next beat with ``in_tlast`` high, and
+the next beat with ``in_tuser`` high then starts a configuration packet. ``cfg_error`` stays high, and data beats
 are discarded, until a valid packet has been accepted; it falls within four
 cycles of that packet's last beat.
 
@@ -364,7 +365,8 @@ clock. The reset clears every control register: the engine comes out of reset
 unconfigured, idle, with empty pipelines and with the row counter at 0. Data
 in flight, the line buffer and the coefficient store are lost. ``in_tready`` rises at the third rising edge of ``clk`` after ``rst_n``
 rises, so the first beat is taken at the fourth, when ``rst_n`` rises well
-clear of an edge.
+clear of an edge. A fall of ``test_mode`` while ``rst_n`` is low acts as the
+falling edge of ``rst_n``.
 Output beats that were not taken before the reset are not sent. ``clk`` is the
 only clock in operation, so the reset of that domain is the whole reset.
 
