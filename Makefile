@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/dwc.toml
 SIGNOFF_CONFIG_1200 := signoff/dwc_1200.toml
 THREADS ?= 8
 
-.PHONY: all bench mutants ci signoff scan-shift clean
+.PHONY: all bench mutants latency-bound ci signoff scan-shift clean
 
 all: place
 
@@ -16,6 +16,11 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants
+
+# window latency of each kernel held to its bound, a listed miss while
+# signoff/pending has its row
+latency-bound:
+	bash scripts/pending_run.sh latency-bound bash scripts/latency_bound.sh build/latency_bound
 
 ci:
 	bash scripts/ci.sh
@@ -45,6 +50,7 @@ signoff: final views timing handoff
 	cat build/signoff/full_1200.log; \
 	echo "== acceptance: window latency as the testbench measured it"; \
 	cat build/signoff/full/bench/run.test=*.log | grep -E '^latency' | sort -u | grep . || failed="$$failed latency"; \
+	$(MAKE) --no-print-directory latency-bound || failed="$$failed latency-bound"; \
 	echo "== acceptance: line-buffer read and timing of each grade, mode and corner"; \
 	cat $(DWC_DIR)/reports/timing.txt || failed="$$failed line-buffer"; \
 	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check"; \

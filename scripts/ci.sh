@@ -26,7 +26,18 @@ echo "== signoff-function (beside flow-place)"
 signoff run signoff/dwc.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci \
   > build/ci/signoff-function.log 2>&1 &
 function_checks=$!
+echo "== latency-bound (beside flow-place)"
+make latency-bound > build/ci/latency-bound.log 2>&1 &
+latency_bound=$!
 step flow-place make place
+if wait "$latency_bound"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  missed+=(latency-bound)
+fi
+echo "== latency-bound"
+tail -n 12 build/ci/latency-bound.log
 if wait "$function_checks"; then
   passed=$((passed + 1))
   echo "== signoff-function"

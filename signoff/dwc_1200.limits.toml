@@ -57,10 +57,43 @@ figure = "bench_lanes"
 min = 6
 max = 10
 
-# input beat to output beat, 3x3 window, less one cycle per further pass
+# input beat that completes a window to its output beat, with no stalls: 20 cycles
+# for a 3x3 window, plus one cycle for each further pass of that window (three
+# passes at 5x5, six at 7x7, nine at 9x9); nothing is deducted for other lane
+# groups. Worst over every output beat of the rows of row steps with input.
 [[goal]]
-figure = "bench_latency_cycles"
+figure = "bench_max_latency_3x3_cycles"
 max = 20
+
+[[goal]]
+figure = "bench_max_latency_5x5_cycles"
+max = 22
+
+[[goal]]
+figure = "bench_max_latency_7x7_cycles"
+max = 25
+
+[[goal]]
+figure = "bench_max_latency_9x9_cycles"
+max = 28
+
+# the same bound for the bottom output rows of a frame, whose windows the last
+# input beat of the frame completes, counted from that beat
+[[goal]]
+figure = "bench_max_bottom_latency_3x3_cycles"
+max = 20
+
+[[goal]]
+figure = "bench_max_bottom_latency_5x5_cycles"
+max = 22
+
+[[goal]]
+figure = "bench_max_bottom_latency_7x7_cycles"
+max = 25
+
+[[goal]]
+figure = "bench_max_bottom_latency_9x9_cycles"
+max = 28
 
 # the outline frozen at RTL freeze: 236.736 x 157.824 um
 [[goal]]

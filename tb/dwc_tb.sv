@@ -17,12 +17,21 @@ module dwc_tb;
   localparam int PIPELINE_CYCLES = 14;
   localparam int FLUSH_STALL_CYCLES = 300;
 
-  // Worst latency of a flush row after the deduction, as the Pipeline
-  // section states it: one channel of 3x3, 5x5, 7x7 and 9x9, then the
-  // quarter mix. A zero entry has no stated figure and is printed unchecked.
-  localparam int FLUSH_LATENCY[5] = '{29, 40, 51, 62, 898};
+  // latency bound of a 3x3 window, one cycle more for each further pass
+  localparam int LATENCY_BOUND = 20;
+  // idle cycles before each input beat of the paced latency frames
+  localparam int BEAT_GAP = 150;
+  localparam int ROW_GAP = 250;
+
+  // Cycles from the input beat that completes a window to its output beat,
+  // for output beats 0 to 3 of the rows of row steps with input, one channel
+  // of 3x3 to 9x9.
+  localparam int BEAT_LATENCY[4][ROW_BEATS] = '{'{15, 16, 15, 18}, '{17, 20, 17, 26}, '{20, 26, 20, 38}, '{23, 32, 23, 50}};
+  // Worst flush row from the last input beat: one channel of 3x3, 5x5, 7x7
+  // and 9x9, then the quarter mix.
+  localparam int FLUSH_LATENCY[5] = '{29, 92, 236, 446, 5418};
   // worst bottom row of each kernel in the quarter mix, 3x3 to 9x9
-  localparam int MIX_LATENCY[4] = '{348, 623, 810, 898};
+  localparam int MIX_LATENCY[4] = '{1623, 3240, 4626, 5418};
 
   // stimulus styles
   localparam int PLAIN = 0;
@@ -156,6 +165,7 @@ module dwc_tb;
   int frame_step[int];
   int frame_count;
   longint row_cycle[longint];
+  longint beat_cycle[longint];
   int order_last[longint];
   longint head_cycle;
 
@@ -164,6 +174,11 @@ module dwc_tb;
   int abandoned_whole;
   int abandoned_cut;
   int abandoned_missing;
+
+  // paced latency of one channel of each kernel
+  int window_latency[4][ROW_BEATS];
+  int window_worst[4];
+  int bottom_latency[4];
 
   // frame edges met
   bit frame_open;
@@ -336,6 +351,7 @@ module dwc_tb;
       fail($sformatf("mismatch on channel %0d row %0d beat %0d of frame %0d", channel, row.y, beat, row.frame));
     end
     check_step(row.frame, row.step, channel, row.y);
+    beat_cycle[row_key(row.frame, channel, row.y) * ROW_BEATS + beat] = cycle;
     if (beat == 0)
       check_order(row, channel);
     if (beat == ROW_BEATS - 1) begin
@@ -872,20 +888,95 @@ module dwc_tb;
     $display("FIGURE lanes %0d", LANES);
   endtask
 
-  // The last input row completes the windows of output rows H-1-h to H-1,
-  // which are the row of the last row step and those of the flush steps.
-  // Its last beat is held until the output has been quiet, so that only the
-  // work that waits on it is left. Cases 0 to 3 are one channel of each
-  // kernel, case 4 the quarter mix of 32 channels. In the quarter mix the
-  // 9x9 channel 31 is taken first and holds the lanes while it waits for
-  // the beat, so channels still queued in the last row step leave after it.
+  // One channel of each kernel in a frame of H = h + 2 rows, so output rows
+  // 0 and 1 come from row steps with input and rows 2 to H-1 from the flush
+  // steps. Each input beat is held back until the work that does not need it
+  // has issued. Output beat b of row y is completed by input beat b+1 of
+  // input row y+h (beat 3 by beat 3), and the bottom rows by the last beat
+  // of the frame.
+  task automatic measure_windows();
+    int code[MAX_CHANNELS];
+    int half;
+    int height;
+    int id;
+    int start;
+    int input_beat;
+    int latency;
+    int row_latency[2];
+    int worst_row;
+    longint last_beat;
+    dwc_layer layer;
+    dwc_frame frame;
+    for (int k = 0; k < 4; k++) begin
+      random_codes(code, 0, 3);
+      code[0] = k;
+      half = kernel_half(k);
+      height = half + 2;
+      layer = stage_config(1, height, code, PLAIN);
+      frame = random_frame(1, height, PLAIN);
+      expect_frame(layer, frame);
+      id = frame_count - 1;
+      start = staged.size();
+      stage_frame_beats(frame);
+      for (int i = start; i < staged.size(); i++) begin
+        staged[i].mark = 1'b1;
+        if (i > start)
+          staged[i].pause = (i - start) % ROW_BEATS == 0 ? ROW_GAP : BEAT_GAP;
+      end
+      mark_cycles.delete();
+      send_staged();
+      drain(ROW_GAP);
+      if (mark_cycles.size() != ROW_BEATS * height) begin
+        fail($sformatf("%0dx%0d: %0d of the %0d paced input beats were taken", kernel_size(k), kernel_size(k),
+                       mark_cycles.size(), ROW_BEATS * height));
+        return;
+      end
+
+      // rows of row steps with input
+      window_worst[k] = 0;
+      for (int b = 0; b < ROW_BEATS; b++) begin
+        input_beat = b < ROW_BEATS - 1 ? b + 1 : b;
+        for (int y = 0; y < 2; y++)
+          row_latency[y] = int'(beat_cycle[row_key(id, 0, y) * ROW_BEATS + b]
+                                - mark_cycles[ROW_BEATS * (y + half) + input_beat]);
+        window_latency[k][b] = row_latency[0] > row_latency[1] ? row_latency[0] : row_latency[1];
+        if (window_latency[k][b] > window_worst[k])
+          window_worst[k] = window_latency[k][b];
+        $display("latency %0dx%0d output beat %0d: %0d cycles from input beat %0d (row 0 %0d, row 1 %0d)", kernel_size(k),
+                 kernel_size(k), b, window_latency[k][b], input_beat, row_latency[0], row_latency[1]);
+      end
+      $display("latency %0dx%0d rows with input: worst %0d cycles", kernel_size(k), kernel_size(k), window_worst[k]);
+
+      // bottom rows from the last beat of the frame
+      last_beat = mark_cycles[ROW_BEATS * height - 1];
+      bottom_latency[k] = 0;
+      worst_row = -1;
+      for (int y = 2; y < height; y++)
+        for (int b = 0; b < ROW_BEATS; b++) begin
+          latency = int'(beat_cycle[row_key(id, 0, y) * ROW_BEATS + b] - last_beat);
+          if (latency > bottom_latency[k]) begin
+            bottom_latency[k] = latency;
+            worst_row = y;
+          end
+        end
+      $display("latency %0dx%0d bottom rows 2 to %0d: worst %0d cycles on row %0d", kernel_size(k), kernel_size(k),
+               height - 1, bottom_latency[k], worst_row);
+    end
+  endtask
+
+  // The paced frames of measure_windows come first. Then the last input row
+  // completes the windows of output rows H-1-h to H-1, which are the row of
+  // the last row step and those of the flush steps. Its last beat is held
+  // until the output has been quiet, so that only the work that waits on it
+  // is left. Cases 0 to 3 are one channel of each kernel, case 4 the quarter
+  // mix of 32 channels. In the quarter mix the 9x9 channel 31 is taken first
+  // and holds the lanes while it waits for the beat, so channels still
+  // queued in the last row step leave after it.
   task automatic run_latency();
     int code[MAX_CHANNELS];
     int height = 8;
     int waiting = 0;
-    int worst = 0;
-    int flush_worst = 0;
-    string flush_name;
+    int bottom_worst[4];
     string name;
     int channels;
     int id;
@@ -893,31 +984,22 @@ module dwc_tb;
     int y;
     int half;
     int step;
-    int groups;
     int issued;
-    int deducted;
-    int raw;
     int latency;
     int case_worst;
     int case_row;
     int case_channel;
     int last_latency;
     int last_row;
-    int last_raw;
-    int last_deducted;
     int last_issued;
     int step_worst[5];
     int step_channel[5];
     int step_row[5];
-    int step_raw[5];
-    int step_deducted[5];
     int step_issued[5];
     int step_rows[5];
     int kernel_worst[4];
     int kernel_channel[4];
     int kernel_row[4];
-    int kernel_raw[4];
-    int kernel_deducted[4];
     int kernel_issued[4];
     int channel_code;
     longint key;
@@ -930,6 +1012,21 @@ module dwc_tb;
       if (LANES * g + LANES + 3 >= 3 * BEAT_PIXELS)
         waiting++;
     power_on_reset(RESET_CYCLES + $urandom_range(4));
+
+    // paced frames
+    measure_windows();
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < ROW_BEATS; b++)
+        if (window_latency[k][b] != BEAT_LATENCY[k][b])
+          fail($sformatf("%0dx%0d output beat %0d takes %0d cycles from the input beat that completes it, where %0d are expected",
+                         kernel_size(k), kernel_size(k), b, window_latency[k][b], BEAT_LATENCY[k][b]));
+      if (bottom_latency[k] != FLUSH_LATENCY[k])
+        fail($sformatf("%0dx%0d paced frame: the worst bottom row takes %0d cycles, where %0d are expected", kernel_size(k),
+                       kernel_size(k), bottom_latency[k], FLUSH_LATENCY[k]));
+      bottom_worst[k] = bottom_latency[k];
+    end
+
+    // last input beat held
     for (int mix = 0; mix < 5; mix++) begin
       random_codes(code, 0, 3);
       if (mix < 4) begin
@@ -969,13 +1066,10 @@ module dwc_tb;
         end
       order.sort();
 
-      // Rows leave in the order that their lane groups issued, so each row
-      // deducts P(k)-1 for every lane group issued after the beat up to its
-      // own. A row is GROUPS lane groups of its own P(k), except the row of
-      // the last row step of the last channel, whose other groups issued
-      // before the beat.
+      // Lane groups issued after the beat up to each row, for the printout.
+      // A row is GROUPS lane groups, except the row of the last row step of
+      // the last channel, whose other groups issued before the beat.
       issued = 0;
-      deducted = 0;
       case_worst = 0;
       case_row = -1;
       case_channel = -1;
@@ -994,16 +1088,11 @@ module dwc_tb;
                          channel));
           continue;
         end
-        groups = channel == channels - 1 && step == 0 ? waiting : GROUPS;
-        issued += groups;
-        deducted += groups * (kernel_passes(code[channel]) - 1);
-        raw = int'((order[i] >> 16) - mark_cycle);
-        latency = raw - deducted;
+        issued += channel == channels - 1 && step == 0 ? waiting : GROUPS;
+        latency = int'((order[i] >> 16) - mark_cycle);
         if (channel == channels - 1 && step == 0) begin
           last_latency = latency;
           last_row = y;
-          last_raw = raw;
-          last_deducted = deducted;
           last_issued = issued;
           continue;
         end
@@ -1011,8 +1100,6 @@ module dwc_tb;
           step_worst[step] = latency;
           step_channel[step] = channel;
           step_row[step] = y;
-          step_raw[step] = raw;
-          step_deducted[step] = deducted;
           step_issued[step] = issued;
         end
         step_rows[step]++;
@@ -1021,8 +1108,6 @@ module dwc_tb;
           kernel_worst[channel_code] = latency;
           kernel_channel[channel_code] = channel;
           kernel_row[channel_code] = y;
-          kernel_raw[channel_code] = raw;
-          kernel_deducted[channel_code] = deducted;
           kernel_issued[channel_code] = issued;
         end
         if (step > 0 && latency > case_worst) begin
@@ -1032,34 +1117,30 @@ module dwc_tb;
         end
       end
 
-      // each stage of the pipeline table holds a lane group one cycle
+      // each stage of the pipeline table holds a lane group one cycle, and
+      // every pass of a waiting lane group adds one
       if (last_row < 0)
         fail($sformatf("%s: the last channel's row of the last row step left before the last input beat", name));
       else
-        $display("latency %s: %0d cycles on channel %0d row %0d, %0d less %0d for the further passes of %0d lane groups", name,
-                 last_latency, channels - 1, last_row, last_raw, last_deducted, last_issued);
-      if (channels == 1) begin
-        if (last_row >= 0 && last_latency != PIPELINE_CYCLES + waiting)
-          fail($sformatf("%s latency is %0d cycles, where the pipeline table gives %0d for %0d waiting lane groups", name,
-                         last_latency, PIPELINE_CYCLES + waiting, waiting));
-        if (last_latency > worst)
-          worst = last_latency;
-      end
+        $display("latency %s: %0d cycles on channel %0d row %0d, %0d lane groups after the beat", name, last_latency,
+                 channels - 1, last_row, last_issued);
+      if (channels == 1 && last_row >= 0 && last_latency != PIPELINE_CYCLES + waiting * kernel_passes(mix))
+        fail($sformatf("%s latency is %0d cycles, where the pipeline table gives %0d for %0d waiting lane groups of %0d passes",
+                       name, last_latency, PIPELINE_CYCLES + waiting * kernel_passes(mix), waiting, kernel_passes(mix)));
 
       // per row for one channel, the worst of each step for the quarter mix
       for (int s = 0; s < 5; s++) begin
         if (step_rows[s] == 0)
           continue;
         if (channels == 1)
-          $display("latency %s flush step row %0d: %0d cycles, %0d less %0d for the further passes of %0d lane groups", name,
-                   step_row[s], step_worst[s], step_raw[s], step_deducted[s], step_issued[s]);
+          $display("latency %s flush step row %0d: %0d cycles, %0d lane groups after the beat", name, step_row[s],
+                   step_worst[s], step_issued[s]);
         else if (s == 0)
-          $display("latency %s last row step: %0d rows of other channels left after the beat, worst %0d cycles on channel %0d row %0d, %0d less %0d for the further passes of %0d lane groups",
-                   name, step_rows[s], step_worst[s], step_channel[s], step_row[s], step_raw[s], step_deducted[s], step_issued[s]);
+          $display("latency %s last row step: %0d rows of other channels left after the beat, worst %0d cycles on channel %0d row %0d, %0d lane groups after the beat",
+                   name, step_rows[s], step_worst[s], step_channel[s], step_row[s], step_issued[s]);
         else
-          $display("latency %s flush step %0d: %0d rows, worst %0d cycles on channel %0d row %0d, %0d less %0d for the further passes of %0d lane groups",
-                   name, s, step_rows[s], step_worst[s], step_channel[s], step_row[s], step_raw[s], step_deducted[s],
-                   step_issued[s]);
+          $display("latency %s flush step %0d: %0d rows, worst %0d cycles on channel %0d row %0d, %0d lane groups after the beat",
+                   name, s, step_rows[s], step_worst[s], step_channel[s], step_row[s], step_issued[s]);
       end
 
       // bottom rows of each kernel of the quarter mix
@@ -1069,32 +1150,65 @@ module dwc_tb;
                          kernel_size(k)));
           continue;
         end
-        $display("latency %s %0dx%0d bottom rows: worst %0d cycles on channel %0d row %0d, %0d less %0d for the further passes of %0d lane groups, stated %0d",
-                 name, kernel_size(k), kernel_size(k), kernel_worst[k], kernel_channel[k], kernel_row[k], kernel_raw[k],
-                 kernel_deducted[k], kernel_issued[k], MIX_LATENCY[k]);
+        $display("latency %s %0dx%0d bottom rows: worst %0d cycles on channel %0d row %0d, %0d lane groups after the beat, expected %0d",
+                 name, kernel_size(k), kernel_size(k), kernel_worst[k], kernel_channel[k], kernel_row[k], kernel_issued[k],
+                 MIX_LATENCY[k]);
         if (kernel_worst[k] != MIX_LATENCY[k])
-          fail($sformatf("%s: the worst %0dx%0d bottom row takes %0d cycles, where the Pipeline section states %0d", name,
-                         kernel_size(k), kernel_size(k), kernel_worst[k], MIX_LATENCY[k]));
+          fail($sformatf("%s: the worst %0dx%0d bottom row takes %0d cycles, where %0d are expected", name, kernel_size(k),
+                         kernel_size(k), kernel_worst[k], MIX_LATENCY[k]));
+        if (kernel_worst[k] > bottom_worst[k])
+          bottom_worst[k] = kernel_worst[k];
       end
 
-      if (FLUSH_LATENCY[mix] == 0)
-        $display("latency %s: worst flush row %0d cycles (channel %0d row %0d of %0d), no stated figure", name, case_worst,
-                 case_channel, case_row, height);
-      else begin
-        $display("latency %s: worst flush row %0d cycles (channel %0d row %0d of %0d), stated %0d", name, case_worst,
-                 case_channel, case_row, height, FLUSH_LATENCY[mix]);
-        if (case_worst != FLUSH_LATENCY[mix])
-          fail($sformatf("%s: the worst flush row takes %0d cycles, where the Pipeline section states %0d", name, case_worst,
-                         FLUSH_LATENCY[mix]));
+      $display("latency %s: worst flush row %0d cycles (channel %0d row %0d of %0d), expected %0d", name, case_worst,
+               case_channel, case_row, height, FLUSH_LATENCY[mix]);
+      if (case_worst != FLUSH_LATENCY[mix])
+        fail($sformatf("%s: the worst flush row takes %0d cycles, where %0d are expected", name, case_worst,
+                       FLUSH_LATENCY[mix]));
+      if (channels == 1 && case_worst > bottom_worst[mix])
+        bottom_worst[mix] = case_worst;
+    end
+
+    for (int k = 0; k < 4; k++)
+      $display("FIGURE latency_%0dx%0d_cycles %0d", kernel_size(k), kernel_size(k), window_worst[k]);
+    for (int k = 0; k < 4; k++)
+      $display("FIGURE bottom_latency_%0dx%0d_cycles %0d", kernel_size(k), kernel_size(k), bottom_worst[k]);
+  endtask
+
+  // The paced frames against the bound of each kernel, which the rows of row
+  // steps with input and the bottom rows must both meet. Every miss is
+  // printed before the run fails.
+  task automatic run_latency_bound();
+    int bound;
+    int misses = 0;
+    string missed = "";
+    cycle_limit = 30000;
+    power_on_reset(RESET_CYCLES + $urandom_range(4));
+    measure_windows();
+    for (int k = 0; k < 4; k++) begin
+      bound = LATENCY_BOUND + kernel_passes(k) - 1;
+      $display("latency_bound %0dx%0d: rows with input %0d cycles, bottom rows %0d cycles, bound %0d", kernel_size(k),
+               kernel_size(k), window_worst[k], bottom_latency[k], bound);
+    end
+    for (int k = 0; k < 4; k++) begin
+      bound = LATENCY_BOUND + kernel_passes(k) - 1;
+      if (window_worst[k] > bound) begin
+        $display("latency_bound miss: %0dx%0d rows with input take %0d cycles, over the bound of %0d", kernel_size(k),
+                 kernel_size(k), window_worst[k], bound);
+        missed = $sformatf("%s %0dx%0d rows with input %0d > %0d,", missed, kernel_size(k), kernel_size(k), window_worst[k],
+                           bound);
+        misses++;
       end
-      if (case_worst > flush_worst) begin
-        flush_worst = case_worst;
-        flush_name = name;
+      if (bottom_latency[k] > bound) begin
+        $display("latency_bound miss: %0dx%0d bottom rows take %0d cycles, over the bound of %0d", kernel_size(k),
+                 kernel_size(k), bottom_latency[k], bound);
+        missed = $sformatf("%s %0dx%0d bottom rows %0d > %0d,", missed, kernel_size(k), kernel_size(k), bottom_latency[k],
+                           bound);
+        misses++;
       end
     end
-    $display("latency: flush rows worst %0d cycles (%s)", flush_worst, flush_name);
-    $display("FIGURE latency_cycles %0d", worst);
-    $display("FIGURE flush_latency_cycles %0d", flush_worst);
+    if (misses != 0)
+      fail($sformatf("%0d latency figures over the bound:%s", misses, missed.substr(0, missed.len() - 2)));
   endtask
 
   task automatic run_all3x3();
@@ -2110,6 +2224,7 @@ module dwc_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "latency_bound": run_latency_bound();
       "all3x3": run_all3x3();
       "all9x9": run_all9x9();
       "rows": run_rows();
