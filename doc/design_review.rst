@@ -27,7 +27,7 @@ it was and the rule was written into the Specification or Interface chapter.
      - One 3x3 channel row, beats back to back: the newest row went through the macro, the last beat completes three lane groups, and requantizers at half the lane rate took two cycles a group. Latency came to 23 to 29 cycles.
      - critical
      - The newest row is read from its staging row, lane groups issue on per-word readiness, and two requantizers take one lane group a cycle. The pipeline gives 17 cycles.
-     - Testbench run ``latency`` and the goal ``bench_latency_cycles``
+     - Testbench run ``latency`` and the goal ``bench_max_latency_3x3_cycles``
    * - R3
      - All channels 3x3: issue looked only at FIFO occupancy, so the 8-entry FIFO was full at cycle 23 with 12 groups still in the pipeline. With ``out_tready`` low for 100 cycles, 9x9 channels issued unchecked.
      - serious
@@ -51,8 +51,8 @@ it was and the rule was written into the Specification or Interface chapter.
    * - R7
      - A 9x9 last input beat completes three lane groups of nine passes each; deducting only the output beat's own passes left 9x9 eight cycles over on an ideal pipeline.
      - serious
-     - The figure deducts ``P(k)-1`` for each lane group that waits on the completing beat, and that beat is sent only once the work that does not depend on it has finished.
-     - Testbench run ``latency``
+     - Withdrawn. The bound is counted with nothing deducted, 20 cycles plus one for each further pass of the kernel, and the completing beat is sent only once the work that does not depend on it has issued. The design misses it at 5x5 to 9x9 (26, 38 and 50 cycles against 22, 25 and 28), which stands as a listed miss; the Specification (Pipeline) gives the cause.
+     - Testbench runs ``latency`` and ``latency_bound``, goals ``bench_max_latency_5x5_cycles`` to ``bench_max_latency_9x9_cycles``
    * - R8
      - 32 channels of 9x9 needed 288 words of nine taps and were rejected, as were 28 of 9x9 and 4 of 7x7 (276 words).
      - moderate
@@ -155,7 +155,7 @@ plan's wording, and the chapters were corrected.
    * - N8
      - The deduction was defined as "each lane group that waits on the beat" in one chapter and "each lane group issued after it" in another.
      - minor
-     - Defined once in the Interface (Throughput and latency): a lane group waits on a beat when it reads it or follows such a group in the output order.
+     - Withdrawn with the deduction (R7). The Interface (Throughput and latency) counts every bound from the completing beat with nothing deducted.
      - Testbench run ``latency``
    * - N9
      - The plan's formula gives 1.094 at 7 and 10 lanes, not 1.105 and 1.109.

@@ -382,20 +382,22 @@ lane work takes 26.1 cycles an output pixel (1,672 cycles a row step, 1.031 of
 would give 19 cycles, with 21 allowed. The input port takes at most one beat
 every two cycles while it writes the line buffer.
 
-The input beat that completes an output beat's windows reaches that output
-beat in at most 20 cycles, with the output always ready and no other work
-pending, less ``P(k) - 1`` cycles for each lane group that waits on that
-input beat. A lane group waits on a beat when it issues only after it: it
-reads the beat's pixels, or it follows such a lane group in the output order.
-Each beat is sent only once the work that does not wait on it has issued. For
-a 3x3 kernel the bound is 20 cycles from the last input beat of a row to the
-last output beat of the row above.
+The input beat that completes an output beat's windows must reach that output
+beat in at most 20 cycles for a 3x3 kernel, plus one cycle for each further
+pass of the kernel: 22, 25 and 28 cycles for 5x5, 7x7 and 9x9. The count runs
+from the handshake of the input beat to the handshake of the output beat, with
+the output always ready and each input beat sent only once the work that does
+not wait on it has issued. Nothing is deducted for other lane groups. The
+engine meets this at 3x3 and misses it at 5x5 to 9x9. The figures of each
+output beat and their cause are given in the Pipeline section of the
+Specification chapter.
 
 The bound covers the output rows of row steps that take input. The bottom
 ``h`` output rows of each channel of a frame are computed in the flush steps,
 whose lane groups issue after those of the last row step and so wait on its
-last beat, and they reach the output later than the bound. Their figures are
-given in the Pipeline section of the Specification chapter.
+last beat. The same bound applies to them, counted from that beat, and they
+miss it for every kernel. Their figures are given in the Specification chapter
+(Bottom rows of a frame).
 
 Once the first row of the next frame has started, each further flush step of
 the frame before waits for the next row of the new frame, because that row

@@ -313,51 +313,94 @@ Pipeline
 
 The last beat of a row completes the lane groups whose windows reach pixel
 48 or beyond, four at 6 lanes (groups 7 to 10) and three at 8 lanes. Each
-stage of the table holds a lane group for one cycle, so for a 3x3 kernel the
-last of these groups reaches the accumulator at edge 11 and its output beat
-is in the output register at edge 17. The beat leaves at the next edge, 18
-cycles after the input beat against the limit of 20 (17 cycles at 8 lanes).
-A larger kernel adds ``P(k)-1`` cycles for each of those lane groups, which
-the latency figure deducts. The testbench holds the design to exactly these
-figures, so a stage added anywhere on the path is seen, for example a second
-cycle between a macro and the window register.
+stage of the table holds a lane group for one cycle, and the ``P(k)`` passes of
+a lane group issue in consecutive cycles, so the last of these groups reaches
+the accumulator at edge ``7 + 4P(k)``. The row's last output beat is in the
+output register six edges later and leaves at the next edge, ``14 + 4P(k)``
+cycles after the input beat. For a 3x3 kernel that is 18 cycles against the
+limit of 20 (17 cycles at 8 lanes). Output beat 1 waits in the same way on
+input beat 2, which completes groups 4 and 5, and output beats 0 and 2 on the
+first lane group that input beats 1 and 3 complete.
+
+.. list-table:: Latency of the rows of row steps with input, one channel, 6 lanes, in cycles from the completing input beat
+   :header-rows: 1
+
+   * - Kernel
+     - Output beat 0
+     - Output beat 1
+     - Output beat 2
+     - Output beat 3
+     - Limit
+   * - 3x3
+     - 15
+     - 16
+     - 15
+     - 18
+     - 20
+   * - 5x5
+     - 17
+     - 20
+     - 17
+     - 26
+     - 22
+   * - 7x7
+     - 20
+     - 26
+     - 20
+     - 38
+     - 25
+   * - 9x9
+     - 23
+     - 32
+     - 23
+     - 50
+     - 28
+
+The limit holds at 3x3 and is missed at 5x5 to 9x9, at output beat 3 and, at
+7x7 and 9x9, at output beat 1 as well. Only the passes that read the newest
+window row need the completing beat: pass 2 at 5x5, passes 4 and 5 at 7x7 and
+pass 8 at 9x9. The other passes of the waiting lane groups cannot issue
+earlier, because a lane has one accumulator and a lane group issues only once
+its whole window is present. Meeting the limit would take a partial sum for
+each waiting lane group in every lane (four at 6 lanes), and a second pass
+over those groups' newest window rows and coefficient words once the beat has
+arrived.
+
+The testbench holds the design to exactly these figures, so a stage added
+anywhere on the path is seen, for example a second cycle between a macro and
+the window register.
 
 Bottom rows of a frame
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The last input row of a frame also completes the windows of the bottom ``h``
-output rows of each channel, which are computed in the flush steps. Its last
-beat completes lane groups 7 to 10 in each of the rows ``H-1-h`` to ``H-1``,
-``4(h+1)`` groups in all. The lane array takes them one after another, one a
-cycle once ``P(k)-1`` cycles are deducted for each, so the last of them
-issues at edge ``4(h+1)`` at the earliest and its output beat leaves 14
-cycles later. The limit of 20 cycles can therefore hold only for the windows
-of one row of each input beat, the row of the row step that takes the beat.
-The windows that the same beat completes in the flush rows queue behind that
-row.
+output rows of each channel, which are computed in the flush steps. The same
+limit applies to them, counted from the frame's last input beat. That beat
+completes lane groups 7 to 10 in each of the rows ``H-1-h`` to ``H-1``, so the
+lane array has at least ``4P(k)(h+1)`` passes to issue after it, and the limit
+can hold only for the row of the row step that takes the beat.
 
-Two floors follow for a frame of one channel, counted as the latency figure
-counts. An engine that keeps the output order of the Interface chapter needs
-at least ``14 + 4(h+1)`` cycles, and it reaches this only with a reorder
-buffer, because it must issue lane groups 0 to 6 of the flush rows before the
-last beat and hold their results until the rows above have left. An engine
-that issues in output order, as this one does, issues all eleven lane groups
-of every flush row after the last beat, and each of them waits on it. Its
-floor is ``18 + 11h`` cycles.
+Two floors follow for a frame of one channel. An engine that keeps the output
+order of the Interface chapter needs at least ``14 + 4P(k)(h+1)`` cycles, and
+it reaches this only with a reorder buffer, because it must issue lane groups
+0 to 6 of the flush rows before the last beat and hold their results until the
+rows above have left. An engine that issues in output order, as this one does,
+issues all eleven lane groups of every flush row after the last beat. Its
+floor is ``14 + P(k)(4 + 11h)`` cycles.
 
 The design meets the in-order floor. The first flush step is committed while
 the last input row still arrives, and its first lane group issues in the
 cycle after the last lane group of the row step before. The figures below
-count from the last beat of the frame, with ``P(k)-1`` cycles deducted for
-every lane group that waits on it, as the Interface chapter defines (Throughput
-and latency). That beat is sent only once the work that does not wait on it has
-issued, which for the quarter mix means that channel 31's row of the last row
-step arrives after the other 31 channels of that row step have issued. At the
-full input rate the held 9x9 rows stall the input, channel 31's row completes
-while other channels of the row step still wait to issue, and those lane groups
-also follow the beat. The testbench reports the flush rows on their own.
+count from the handshake of the last beat of the frame to the last output
+beat of each row. That beat is sent only once the work that does not wait on
+it has issued, which for the quarter mix means that channel 31's row of the
+last row step arrives after the other 31 channels of that row step have
+issued. At the full input rate the held 9x9 rows stall the input, channel 31's
+row completes while other channels of the row step still wait to issue, and
+those lane groups also follow the beat. The testbench reports the flush rows
+on their own.
 
-.. list-table:: Latency of the rows that the last input row completes, 6 lanes
+.. list-table:: Latency of the rows that the last input row completes, 6 lanes, in cycles from the last input beat
    :header-rows: 1
 
    * - Kernel
@@ -365,45 +408,48 @@ also follow the beat. The testbench reports the flush rows on their own.
      - Flush rows ``H-h`` to ``H-1``, one channel
      - Floor with a reorder buffer, one channel
      - Worst bottom row, quarter mix
+     - Limit
    * - 3x3
      - 18
      - 29
      - 22
-     - 348
+     - 1,623
+     - 20
    * - 5x5
-     - 18
-     - 29, 40
      - 26
-     - 623
+     - 59, 92
+     - 50
+     - 3,240
+     - 22
    * - 7x7
-     - 18
-     - 29, 40, 51
-     - 30
-     - 810
+     - 38
+     - 104, 170, 236
+     - 110
+     - 4,626
+     - 25
    * - 9x9
-     - 18
-     - 29, 40, 51, 62
-     - 34
-     - 898
+     - 50
+     - 149, 248, 347, 446
+     - 194
+     - 5,418
+     - 28
 
-Both floors exceed 20 cycles for every kernel at 6 lanes, and no other lane
-count from 6 to 10 brings the flush rows of 5x5 to 9x9 within the limit. At 8
-and 10 lanes the last beat completes three lane groups of a row, so the
-reorder floor is 20 cycles for 3x3 but 23 for 5x5, and the in-order floor at
-8 lanes is 25, 33, 41 and 49 cycles. At 7 and 9 lanes it completes four, as
-at 6.
+Both floors exceed the limit for every kernel at 6 lanes, and no other lane
+count from 6 to 10 brings the flush rows of 5x5 to 9x9 within it. At 8 and 10 lanes the
+last beat completes three lane groups of a row, so the reorder floor is 20
+cycles for 3x3 but 41 for 5x5. At 7 and 9 lanes it completes four, as at 6.
 
 The quarter mix is that of the workload, in which channel ``c`` has kernel
 code ``c mod 4``. The last beat of the frame belongs to channel 31, a 9x9
 channel, and every lane group of the flush steps issues after it: 352, 264,
-176 and 88 lane groups in flush steps 1 to 4. With each lane group's own
-``P-1`` deducted, the in-order floor of a kernel's bottom row is reached with
-that kernel's channels first in its last flush step, at 106, 458, 722 and 898
-cycles for 3x3 to 9x9. The scheduler takes the 9x9 channels of a flush step
-first and the others in channel order, which gives the figures of the table.
-A reorder buffer would not bring them near the limit either, because the
-Interface order sends the 320 output beats of the flush steps after channel
-31's row of the last row step, at one beat a cycle.
+176 and 88 lane groups in flush steps 1 to 4, behind the 36 passes of channel
+31's own row. The in-order floor of a kernel's bottom row is reached with
+that kernel's channels first in its last flush step, at 138, 1,986, 3,834 and
+5,418 cycles for 3x3 to 9x9. The scheduler takes the 9x9 channels of a flush
+step first and the others in channel order, which gives the figures of the
+table. A reorder buffer would not bring them near the limit either, because
+the Interface order sends the 320 output beats of the flush steps after
+channel 31's row of the last row step, at one beat a cycle.
 
 Throughput
 ----------

@@ -95,6 +95,13 @@ branch. On run `b8a`'s placement (trial `h8`) that gave 838 hold buffers at the 
 against release 1.3's 1,058 and 109, and 357.4 ps at the tree stage against 360.1 ps. It has not been built to
 sign-off.
 
+The locked limits now hold the window latency to the bound of the requirements with nothing deducted: the worst
+output beat of the rows of row steps with input at most 20, 22, 25 and 28 cycles for 3x3 to 9x9, and the bottom rows
+of a frame to the same bounds from the frame's last input beat (Interface, Throughput and latency). Releases 1.0 to
+1.3 deducted `P(k)-1` cycles for each lane group that waited on the beat. The RTL, unchanged, meets the new bound
+only for the rows with input at 3x3, so the goals of 5x5 to 9x9 and of the bottom rows stand in `signoff/pending`
+(Status). Release 1.3's `SIGNOFF PASS` was given under the limits before this change.
+
 Run `b5`, the first build of the new RTL with release 1.0's flow (`runs/b5_trial_1.1.rst`), met timing but missed
 the clock: 382.1 ps of insertion and 103.8 ps of skew at SS, and a port register 55.8 ps from the mean. The flow of
 release 1.1 leaves the weaker buffers out of the tree and splits a clock gate's registers at their gaps (insertion
@@ -113,9 +120,12 @@ beside those that moved; release 1.1's (run `b6`) are in `runs/release_1.1.rst` 
 | Target | Limit | 1,066 MHz (938 ps) | 1,200 MHz (833 ps) | From |
 |---|---|---|---|---|
 | Throughput, quarter mix | at most 1.10 | 1.038 (26.291 cycles, 6 lanes) | the same cycles | testbench `workload`, commit `837832e` |
-| Latency, 3x3, rows of row steps with input | at most 20 cycles | 18 | 18 | testbench `latency`, commit `837832e` |
-| Latency, bottom rows of a frame, one channel | at most 20 cycles | 29 at 3x3, 40, 51 and 62 at 5x5 to 9x9, missed, each at the floor of issue in output order (`18 + 11h`) | the same | testbench `latency`, commit `837832e` |
-| Latency, bottom rows of a frame, quarter mix | at most 20 cycles | 348, 623, 810 and 898 at 3x3 to 9x9, missed; in-order floors 106, 458, 722 and 898 | the same | testbench `latency`, commit `837832e` |
+| Latency, 3x3, rows of row steps with input | at most 20 cycles | 18 (output beats 0 to 3: 15, 16, 15, 18) | the same cycles | testbench `latency`, commit `9294d4c` |
+| Latency, 5x5, rows of row steps with input | at most 22 cycles | 26 (17, 20, 17, 26), missed | the same cycles | as above |
+| Latency, 7x7, rows of row steps with input | at most 25 cycles | 38 (20, 26, 20, 38), missed | the same cycles | as above |
+| Latency, 9x9, rows of row steps with input | at most 28 cycles | 50 (23, 32, 23, 50), missed | the same cycles | as above |
+| Latency, bottom rows of a frame, one channel | at most 20, 22, 25 and 28 cycles | 29, 92, 236 and 446 at 3x3 to 9x9, missed, each at the floor of issue in output order (`14 + P(k)(4 + 11h)`) | the same cycles | as above |
+| Latency, bottom rows of a frame, quarter mix | at most 20, 22, 25 and 28 cycles | 1,623, 3,240, 4,626 and 5,418 at 3x3 to 9x9, missed; in-order floors 138, 1,986, 3,834 and 5,418 | the same cycles | as above |
 | Setup, SS, 5% OCV, extracted | 0 ps | +118.4 ps (func), +7,505.6 ps (shift); release 1.2: +111.1 ps | +13.4 ps (func); release 1.2: +6.1 ps | `signoff run`, run `b9` |
 | Hold, SS, TT and FF | 0 ps | +18.8, +16.9 and +9.2 ps (func), +9.2 ps at FF (shift); release 1.2: +13.2, +13.9 and +9.1 ps | the same | `signoff run`, run `b9` |
 | Line-buffer read, macro to window register | one cycle, no exception | +190.6 ps at SS, +358.8 ps at FF; release 1.2: +175.1 ps at SS | +85.6 ps at SS, +253.8 ps at FF; release 1.2: +70.1 ps at SS | `make timing`, run `b9` |
@@ -173,13 +183,20 @@ Open:
 - Review findings K1 (a lead of about 59 ps for the input stream at SS), K2 (a check of each moved group's lead),
   K4 (a skew check in the tree stage) and K8 (a hold margin taken from all endpoints, both modes and both corners)
   are open; `doc/design_review.rst` gives each case.
-- Bottom output rows of a frame miss the 20-cycle bound: 29 cycles at 3x3 for one channel, which is the floor of an
-  engine that issues in output order (`18 + 11h`: 29, 40, 51, 62). An engine with a reorder buffer could reach
-  `14 + 4(h+1)` (22 to 34), still above 20, and no lane count from 6 to 10 brings 5x5 to 9x9 within it. In the
-  quarter mix the flush steps take 9x9 channels first and the others in channel order, which keeps the output
-  order of release 1.0 and leaves 3x3 to 7x7 above their floors (Specification, Bottom rows of a frame;
-  `runs/flush_latency.rst`, whose attempts 2 and 3 were worked out but not built). The bound holds for the rows of
-  row steps with input (18 cycles).
+- The window latency of the rows of row steps with input misses its bound at 5x5 to 9x9: 26, 38 and 50 cycles
+  against 22, 25 and 28, with nothing deducted (3x3: 18 against 20). A lane group issues only once its whole window
+  is present and its passes issue together, so every pass of the lane groups that wait on an input beat follows
+  it, where only the passes that read the newest window row need it. Meeting the bound would take a partial sum
+  for each waiting lane group in every lane and a second pass over their newest rows (Specification, Pipeline;
+  `runs/window_latency.rst`). It stands in `signoff/pending`, and the testbench run `latency_bound`
+  (`make latency-bound`) fails on it as a listed miss.
+- Bottom output rows of a frame miss the same bound for every kernel: 29, 92, 236 and 446 cycles for one channel of
+  3x3 to 9x9, the floor of an engine that issues in output order (`14 + P(k)(4 + 11h)`). An engine with a reorder
+  buffer could reach `14 + 4P(k)(h+1)` (22, 50, 110 and 194), still above the bound, and no lane count from 6 to
+  10 brings 5x5 to 9x9 within it. In the quarter mix the worst bottom rows take 1,623, 3,240, 4,626 and 5,418
+  cycles from the frame's last beat: the flush steps take 9x9 channels first and the others in channel order,
+  which keeps the output order of release 1.0 and leaves 3x3 to 7x7 above their floors (Specification, Bottom rows
+  of a frame; `runs/flush_latency.rst`, whose attempts 2 and 3 were worked out but not built).
 - Mutant survivor `commit_rows[4]` stuck at 1: it changes no port; a check on the macro enables catches it but must
   reach inside the design, which the testbench may not do.
 - CI takes 1,707 s on commit `0a20cf7`, over its aim of 20 minutes: placement's two timing passes take most of it
@@ -203,7 +220,7 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file, package `dwc_pkg` |
 | `model/` | Reference model, a SystemVerilog package that the testbench imports |
 | `tb/` | Self-checking top-level testbench |
-| `tests/` | Benches of the scan shift and four-state simulations, with small memory models |
+| `tests/` | Benches of the scan shift and four-state simulations, with small memory models, and the cell models of the testbench run `latency_bound` |
 | `constraints/` | SDC by mode (`func.sdc`, whose period is the grade's, and `shift.sdc`) and the SDC the flow uses (`flow.sdc`, at 833 ps) |
 | `flow/` | Platform setup, ORFS synthesis settings and the OpenROAD stages after synthesis |
 | `scripts/` | The project's own checks, the scan shift simulation and the CI sequence |
@@ -222,6 +239,7 @@ as signed off. The constraints source `/opt/signoff/sdc.tcl` for the mean clock 
 | Command | What it does |
 |---|---|
 | `make bench` | The testbench on the RTL through `signoff run --only lock,design,bench` |
+| `make latency-bound` | The testbench run `latency_bound`, which holds the window latency of each kernel to its bound; a listed miss while `signoff/pending` has its row |
 | `make place` | Platform copy, synthesis, scan swap, floorplan, power grid and global placement in `build/dwc/` |
 | `make place-check` | Floorplan and scan targets on the placed database, and `signoff run --early` on it |
 | `make final` | Clock tree, stitching, repair, global and detailed routing, ECO, final database and GDS |
@@ -233,7 +251,7 @@ as signed off. The constraints source `/opt/signoff/sdc.tcl` for the mean clock 
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` of both grades side by side, the acceptance figures (window latencies, line-buffer read, timing of each grade), the hand-off check and the own checks at each grade, and the scan shift |
 | `make ci` | The CI sequence, as `.ci/run` calls it |
 
-The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation,
+The test command is `make ci`: `signoff run --only lock,design,bench,coverage,mutants`, `make latency-bound`, the four-state simulation,
 the flow through global placement and the floorplan check with `signoff run --early`. Each stage is redone when the
 content of its inputs changes, and every result is rebuilt from the committed files. `build/` may be a link to a
 cache folder. `make signoff` of run `b4` took 3 h 20 min on 8 threads, of which placement 33 minutes, detailed
