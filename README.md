@@ -92,8 +92,21 @@ the hold buffers 1,406 in all (release 1.2: 2,830). The record is `runs/release_
 After the release, commit `9fe7cd2` takes the chains' branches by bands from the latest clock (K7), repairs hold
 again after the repair stage's legalization (K9), and keeps a tree move from an instance that carries another
 branch. On run `b8a`'s placement (trial `h8`) that gave 838 hold buffers at the repair and 100 at global route,
-against release 1.3's 1,058 and 109, and 357.4 ps at the tree stage against 360.1 ps. It has not been built to
-sign-off.
+against release 1.3's 1,058 and 109, and 357.4 ps at the tree stage against 360.1 ps.
+
+Run `b10` built that flow on release 1.3's RTL to GDS: `make final` at 8 threads on a clean clone of `38512ff`
+beside the locked files, with an empty `build/`. Synthesis to the tree's global route repeated trial `h8`: 357.4 ps
+at the tree stage, and 838 hold buffers at the repair and 100 at global route. Detailed routing and the ECO ended
+at 0 violations. The ECO added 99 hold buffers, from -12.9 ps of hold on the extracted database, so the total is
+1,037 against release 1.3's 1,406. The Vt stage moved no cell. Its first sign-off runs, plain and `--record` at
+each grade on the same build with the checkout at `53f4e9d`, were ended by hand before their end, by a mistake
+that ended all four at once, and a plain run of each grade was started again. Until this commit, every check that
+had ended in either set had passed: lock, design, size, structure, placement, grid, macros, crossings, lvs,
+equiv, electrical, parasitics, slack, corners and rtl at both grades, and bench at 1,200 MHz. Gatesim, coverage,
+mutants, power, ir, drc, clocks, routing, sdc, constrained, exceptions, goals and record had not ended, nor had the
+hand-off views, the own checks or the scan shift. The slack check's reports give setup +108.8 ps at SS at 1,066
+MHz and +3.8 ps at 1,200 MHz, and hold +25.5, +15.5 and +7.6 ps at SS, TT and FF. Run `b10` is not signed off,
+so the target table keeps run `b9`'s figures. Its pictures are `runs/routed_b10.png` and `runs/units_b10.png`.
 
 The locked limits now hold the window latency to the bound of the requirements with nothing deducted: the worst
 output beat of the rows of row steps with input at most 20, 22, 25 and 28 cycles for 3x3 to 9x9, and the bottom rows
@@ -166,12 +179,14 @@ stage gives a register that the tree builder hung on a branch net a clock buffer
 clock-pin slew at TT on `lane_reset/rst_local_n`).
 
 Open:
+- Run `b10`, the flow of main on release 1.3's RTL, is built to GDS but not signed off: its sign-off runs had not
+  ended at this commit (Releases). Its setup margin at 1,200 MHz is +3.8 ps at SS, against release 1.3's +13.4 ps.
 - The hold buffers after the tree are 1,406 in release 1.3 (1,058 at the repair, 109 at global route, 239 in the
   ECO) against an aim of at most 1,000. At FF the repair's remain on the input ports (258, the input stream's
   third gate clone reached only 27 ps of lead), on the staging registers' inputs behind the early input stream
   (135), and on scan and data paths between branches. The ECO's 239 came from -8.5 ps of hold on the extracted
   database, against -3.6 ps in release 1.2; the cause was not traced. The flow after the release (commit
-  `9fe7cd2`, trial `h8`) reached 838 and 100 before the ECO, not built further.
+  `9fe7cd2`, run `b10`) gave 838, 100 and 99 (1,037), not signed off.
 - The insertion delay has 1.3 ps to spare at SS (348.7 ps), where the plan asked for a stated margin. Its latest
   sinks are free registers of the window former behind a leaf that the tree stage moved onto another leaf's net,
   which the second pass then moved behind a delay buffer; the flow after the release stops such a nested move.
