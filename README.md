@@ -102,9 +102,9 @@ at 0 violations. The ECO added 99 hold buffers, from -12.9 ps of hold on the ext
 each grade on the same build with the checkout at `53f4e9d`, were ended by hand before their end, by a mistake
 that ended all four at once, and a plain run of each grade was started again. Until this commit, every check that
 had ended in either set had passed: lock, design, size, structure, placement, grid, macros, crossings, lvs,
-equiv, electrical, parasitics, slack, corners and rtl at both grades, and bench at 1,200 MHz. Gatesim, coverage,
-mutants, power, ir, drc, clocks, routing, sdc, constrained, exceptions, goals and record had not ended, nor had the
-hand-off views, the own checks or the scan shift. The slack check's reports give setup +108.8 ps at SS at 1,066
+equiv, electrical, parasitics, slack, corners, rtl, bench, clocks, sdc, constrained and exceptions at both grades,
+power at 1,066 MHz, and routing and coverage at 1,200 MHz. Gatesim, mutants, ir, drc, goals and record had not
+ended at either grade, nor had the hand-off views, the own checks or the scan shift. The slack check's reports give setup +108.8 ps at SS at 1,066
 MHz and +3.8 ps at 1,200 MHz, and hold +25.5, +15.5 and +7.6 ps at SS, TT and FF. Run `b10` is not signed off,
 so the target table keeps run `b9`'s figures. Its pictures are `runs/routed_b10.png` and `runs/units_b10.png`.
 
