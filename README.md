@@ -157,7 +157,7 @@ beside those that moved; release 1.1's (run `b6`) are in `runs/release_1.1.rst` 
 | Liberty views against the netlist and sign-off | each port within 5 ps | 1.57 ps at SS, 1.48 ps at FF (func); 1.52 and 1.44 ps (test mode); each at both grades | the same views | `make handoff-check`, run `b9` |
 | Withdrawn memory shape | in no view | no `fakeram_256x128` in the hand-off files | the same | own check, run `b9` |
 | Scan shift | every chain | 16 chains of 669 or 670 flops, 734 bits each through every chain | | `make scan-shift`, run `b9` |
-| CI | about 20 minutes | 1,707 s on commit `0a20cf7`, from a clean clone with an empty HOME, passed; later commits change the stages after placement, documents and records | | `.ci/run` |
+| CI | about 20 minutes | 1,707 s on commit `0a20cf7`, from a clean clone with an empty HOME, passed; later commits change the stages after placement, documents and records, and add the `latency_bound` run beside placement; on `53f4e9d` it passed in 83 minutes on a machine loaded by a detailed route, not timed alone | | `.ci/run` |
 
 ## Status
 
