@@ -32,7 +32,7 @@ scan-shift: $(DWC_DIR)/final.odb
 # everything from a clean checkout to GDS and the hand-off views, then the
 # full sign-off of both speed grades and the project's own checks, each run
 # to its end
-# Both grades are signed off at once on the same database, each with half
+# The sign-off runs of both grades go at once on the same database, each with half
 # the threads and a log of its own, which is printed when it ends.
 SIGNOFF_HALF = $(shell expr $(THREADS) / 2 \| 1)
 signoff: final views timing handoff

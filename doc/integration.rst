@@ -15,7 +15,8 @@ flow builds the layout against 833 ps. The layout, netlist, parasitics and
 Liberty views serve both grades, and the constraints are written for each.
 Run ``b6`` was built against 938 ps. Its sign-off at 1,200 MHz misses setup
 at SS by 103.52 ps on 182 endpoints, so release 1.1 holds the 1,066 MHz
-grade only. Release 1.2 (run ``b8a``) is signed off at both grades: setup
+grade only. Release 1.2 (run ``b8a``) passed sign-off at both grades under the limits
+of its release: setup
 +111.1 ps at 1,066 MHz and +6.1 ps at 1,200 MHz at SS, hold +9.1 ps at FF,
 and every port of its views within 1.47 ps of the netlist at both grades.
 Release 1.3 (run ``b9``) rebuilds the clock tree and the scan chains on the
@@ -24,8 +25,9 @@ same placement: setup +118.4 ps and +13.4 ps at SS, hold +9.2 ps at FF, and
 run ``b9``'s clock figures below. The tables below give run ``b6``'s figures
 unless they name another run.
 
-Figures name the run that made them. Run ``b6`` is the signed-off run of
-release 1.1. Run ``b4`` is the signed-off run of release 1.0, and run
+Figures name the run that made them. Run ``b6`` is the run of release 1.1
+that passed sign-off under the limits of its release. Run ``b4`` is the run
+of release 1.0 that passed sign-off under the limits of its release, and run
 ``b4v`` its views written again for release 1.0.1. Runs ``b2``, ``b3`` and
 ``b5`` are routed runs that are not signed off, and run ``b5v`` is ``b5``'s
 views written again with the flow of release 1.1. Each run's figures come from its final database with

@@ -683,7 +683,7 @@ extracted ones, and they take what the margin leaves.
 Speed grades
 ------------
 
-The block is signed off at two speed grades on one layout: 1,066 MHz, with
+The block has two speed grades on one layout: 1,066 MHz, with
 ``clk`` at 938 ps, and 1,200 MHz, with ``clk`` at 833 ps, the LPDDR5X-9600
 rate divided by eight. Only the period differs. The function and every cycle
 figure are the same at both grades, and so are the port budgets (``in_*``

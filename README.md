@@ -4,8 +4,10 @@ A mixed-kernel depthwise convolution engine for one tile of a phone NPU. It take
 128-bit AXI4-Stream port, convolves each of up to 32 channels with its own 3x3, 5x5, 7x7 or 9x9 kernel,
 requantizes to INT8 and sends the result on a second 128-bit stream. It is one flat ASAP7 block, `dwc`, with six
 lanes of nine multipliers, a line buffer of eight 256x64 SRAM macros and a coefficient store of two more. One layout
-is signed off at two speed grades: 1,066 MHz (`clk` at 938 ps, configuration `signoff/dwc.toml`) and 1,200 MHz
-(833 ps, `signoff/dwc_1200.toml`), with the same function, cycle counts and port budgets.
+serves two speed grades: 1,066 MHz (`clk` at 938 ps, configuration `signoff/dwc.toml`) and 1,200 MHz
+(833 ps, `signoff/dwc_1200.toml`), with the same function, cycle counts and port budgets. It is not signed off: the
+window-latency goals of both grades stand in `signoff/pending` (Status). Release 1.3 passed sign-off under the
+limits that were in force before then.
 
 <img src="runs/units_b9.png" width="480" alt="Placed units of run b9">
 
@@ -113,7 +115,7 @@ output beat of the rows of row steps with input at most 20, 22, 25 and 28 cycles
 of a frame to the same bounds from the frame's last input beat (Interface, Throughput and latency). Releases 1.0 to
 1.3 deducted `P(k)-1` cycles for each lane group that waited on the beat. The RTL, unchanged, meets the new bound
 only for the rows with input at 3x3, so the goals of 5x5 to 9x9 and of the bottom rows stand in `signoff/pending`
-(Status). Release 1.3's `SIGNOFF PASS` was given under the limits before this change.
+(Status).
 
 Run `b5`, the first build of the new RTL with release 1.0's flow (`runs/b5_trial_1.1.rst`), met timing but missed
 the clock: 382.1 ps of insertion and 103.8 ps of skew at SS, and a port register 55.8 ps from the mean. The flow of
@@ -165,10 +167,11 @@ Closed: the closure of every sign-off miss (timing correlation, clock tree, setu
 chain, electrical, DRC), the hand-off views with their timing check, the acceptance figures of one `make signoff`
 run, the integration notes, release 1.0, release 1.0.1 (Liberty views set from the block's timing, test-mode
 views, their check, the record of run `b4`), release 1.1 (the group scheduler's overlapped row steps, with the
-one-channel bottom rows at their in-order floor, signed off in run `b6`), release 1.2 (the 1,200 MHz grade on
-the same layout as the 1,066 MHz grade, both signed off in run `b8a`) and release 1.3 (the clock tree within
-350 ps at SS, 348.7 ps, the chains by clock branch and leaf, and 13.4 ps of setup at 1,200 MHz, signed off in run
-`b9`, with the plan's review K1 to K9 in `doc/design_review.rst`).
+one-channel bottom rows at their in-order floor, which passed sign-off in run `b6` under the limits of its
+release), release 1.2 (the 1,200 MHz grade on the same layout as the 1,066 MHz grade, both of which passed
+sign-off in run `b8a` under the limits of its release) and release 1.3 (the clock tree within 350 ps at SS,
+348.7 ps, the chains by clock branch and leaf, and 13.4 ps of setup at 1,200 MHz, which passed sign-off in run
+`b9` under the limits of its release, with the plan's review K1 to K9 in `doc/design_review.rst`).
 
 The ECO stage reads the routed SPEF, repairs slew, setup and hold (10 ps of hold margin), splits by the routed SPEF
 the far loads of any net still over the slew limit (the resizer re-estimates a net from its global route, which read
