@@ -9,14 +9,15 @@ serves two speed grades: 1,066 MHz (`clk` at 938 ps, configuration `signoff/dwc.
 window-latency goals of both grades stand in `signoff/pending` (Status). Release 1.3 passed sign-off under the
 limits that were in force before then.
 
-<img src="runs/units_b9.png" width="480" alt="Placed units of run b9">
+<img src="runs/units_b10.png" width="480" alt="Placed units of run b10">
 
-Run `b9` (release 1.3) by unit: line buffer (blue) and coefficient store (purple), with their macros in two rows on
-the west side; window former and tap select (green) between the memory rows; lanes (orange); FIFO and requantizers
-(red); I/O (teal); control and clock (grey). Its routed layout is `runs/routed_b9.png`. Run `b8a`'s (release 1.2)
-are `runs/units_b8a.png` and `runs/routed_b8a.png`, run `b6`'s (release 1.1) `runs/units_b6.png` and
-`runs/routed_b6.png`, and run `b4`'s (release 1.0) `runs/units_b4.png`, `runs/routed_b4.png` and the congestion of
-its global route `runs/congestion_b4.png`.
+Run `b10` (the layout of main) by unit: line buffer (blue) and coefficient store (purple), with their macros in two
+rows on the west side; window former and tap select (green) between the memory rows; lanes (orange); FIFO and
+requantizers (red); I/O (teal); control and clock (grey). Its routed layout is `runs/routed_b10.png`. Run `b9`'s
+(release 1.3) are `runs/units_b9.png` and `runs/routed_b9.png`, run `b8a`'s (release 1.2) `runs/units_b8a.png` and
+`runs/routed_b8a.png`, run `b6`'s (release 1.1) `runs/units_b6.png` and `runs/routed_b6.png`, and run `b4`'s
+(release 1.0) `runs/units_b4.png`, `runs/routed_b4.png` and the congestion of its global route
+`runs/congestion_b4.png`.
 
 ## Releases
 
@@ -100,15 +101,16 @@ Run `b10` built that flow on release 1.3's RTL to GDS: `make final` at 8 threads
 beside the locked files, with an empty `build/`. Synthesis to the tree's global route repeated trial `h8`: 357.4 ps
 at the tree stage, and 838 hold buffers at the repair and 100 at global route. Detailed routing and the ECO ended
 at 0 violations. The ECO added 99 hold buffers, from -12.9 ps of hold on the extracted database, so the total is
-1,037 against release 1.3's 1,406. The Vt stage moved no cell. Its first sign-off runs, plain and `--record` at
-each grade on the same build with the checkout at `53f4e9d`, were ended by hand before their end, by a mistake
-that ended all four at once, and a plain run of each grade was started again. Until this commit, every check that
-had ended in either set had passed: lock, design, size, structure, placement, grid, macros, crossings, lvs,
-equiv, electrical, parasitics, slack, corners, rtl, bench, clocks, sdc, constrained and exceptions at both grades,
-power at 1,066 MHz, and routing and coverage at 1,200 MHz. Gatesim, mutants, ir, drc, goals and record had not
-ended at either grade, nor had the hand-off views, the own checks or the scan shift. The slack check's reports give setup +108.8 ps at SS at 1,066
-MHz and +3.8 ps at 1,200 MHz, and hold +25.5, +15.5 and +7.6 ps at SS, TT and FF. Run `b10` is not signed off,
-so the target table keeps run `b9`'s figures. Its pictures are `runs/routed_b10.png` and `runs/units_b10.png`.
+1,037 against release 1.3's 1,406. The Vt stage moved no cell. On that build, `signoff run --record` of each grade
+(checkout at `1e7549d`) wrote `runs/signoff.csv` (`7bffc8a`) and ended in `SIGNOFF OPEN dwc (not signed off): 27
+passed; open: goals` and the same for `dwc_1200`. Then `make signoff THREADS=8` with that record committed (checkout
+at `7bffc8a`; its stages up to the views were already built, so it ran the sign-off, 58 minutes) ended in `SIGNOFF
+OPEN dwc (not signed off): 28 passed; open: goals` and `SIGNOFF OPEN dwc_1200 (not signed off): 28 passed; open:
+goals`, `record` among the passed, and in `make signoff: failed: none`: the hand-off check, the own checks at both
+grades and the scan shift passed, and `latency-bound` ended as its listed miss. The only items open are the seven
+window-latency goals of each grade, which stand in `signoff/pending`. Setup is +108.8 ps at SS at 1,066 MHz and
++3.8 ps at 1,200 MHz, and hold +25.5, +15.5 and +7.6 ps at SS, TT and FF. The verdict lines are
+`runs/b10_signoff.txt`, and the pictures `runs/routed_b10.png` and `runs/units_b10.png`.
 
 The locked limits now hold the window latency to the bound of the requirements with nothing deducted: the worst
 output beat of the rows of row steps with input at most 20, 22, 25 and 28 cycles for 3x3 to 9x9, and the bottom rows
@@ -126,11 +128,12 @@ point of 54% (53.45% on the new netlist).
 
 ## Targets and results
 
-The rows below are release 1.3's: the testbench rows from the RTL on main, the sign-off rows from run `b9`, built
-from commit `0a20cf7` on release 1.1's RTL, one layout judged at each grade. Release 1.2's figures (run `b8a`) stand
-beside those that moved; release 1.1's (run `b6`) are in `runs/release_1.1.rst` and `runs/release_1.2.rst`, release
-1.0's (run `b4`) in `runs/release_1.0.rst`. Timing figures come from `signoff run` on the extracted routed block;
-`make timing` reads the same to 0.1 ps.
+The rows below are those of main: the testbench rows from the RTL on main, the layout rows from run `b10`, the flow
+of main (`38512ff`) built on release 1.1's RTL, one layout judged at each grade. Release 1.3's figures (run `b9`)
+stand beside those that moved; release 1.2's (run `b8a`) are in `runs/release_1.3.rst`, release 1.1's (run `b6`)
+in `runs/release_1.1.rst` and `runs/release_1.2.rst`, release 1.0's (run `b4`) in `runs/release_1.0.rst`. Timing
+figures come from `signoff run` on the extracted routed block; `make timing` reads the same to 0.1 ps. `make
+signoff` on main at `7bffc8a` found every stage of run `b10` up to date and rebuilt none.
 
 | Target | Limit | 1,066 MHz (938 ps) | 1,200 MHz (833 ps) | From |
 |---|---|---|---|---|
@@ -141,24 +144,24 @@ beside those that moved; release 1.1's (run `b6`) are in `runs/release_1.1.rst` 
 | Latency, 9x9, rows of row steps with input | at most 28 cycles | 50 (23, 32, 23, 50), missed | the same cycles | as above |
 | Latency, bottom rows of a frame, one channel | at most 20, 22, 25 and 28 cycles | 29, 92, 236 and 446 at 3x3 to 9x9, missed, each at the floor of issue in output order (`14 + P(k)(4 + 11h)`) | the same cycles | as above |
 | Latency, bottom rows of a frame, quarter mix | at most 20, 22, 25 and 28 cycles | 1,623, 3,240, 4,626 and 5,418 at 3x3 to 9x9, missed; in-order floors 138, 1,986, 3,834 and 5,418 | the same cycles | as above |
-| Setup, SS, 5% OCV, extracted | 0 ps | +118.4 ps (func), +7,505.6 ps (shift); release 1.2: +111.1 ps | +13.4 ps (func); release 1.2: +6.1 ps | `signoff run`, run `b9` |
-| Hold, SS, TT and FF | 0 ps | +18.8, +16.9 and +9.2 ps (func), +9.2 ps at FF (shift); release 1.2: +13.2, +13.9 and +9.1 ps | the same | `signoff run`, run `b9` |
-| Line-buffer read, macro to window register | one cycle, no exception | +190.6 ps at SS, +358.8 ps at FF; release 1.2: +175.1 ps at SS | +85.6 ps at SS, +253.8 ps at FF; release 1.2: +70.1 ps at SS | `make timing`, run `b9` |
-| Clock insertion delay | at most 350 ps | 348.7 ps at SS (the latest `former/read_slot_select[23]`, a free register), 238.8 ps at FF; release 1.2: 351.7 ps at SS, missed | the same tree | `flow/scripts/clock_report.tcl` on run `b9`'s final database; own clock check passed at both grades |
-| Clock skew | at most 80 ps | 69.5 ps at SS, 53.6 ps at FF; release 1.2: 75.9 and 59.1 ps | the same tree | as above |
-| Port skew | at most 46.9 ps (41.7 ps at 1,200 MHz) | 31.4 ps at SS; release 1.2: 33.4 ps | 31.4 ps | `signoff run`, clocks, run `b9` |
-| Clock-pin slew at TT | at most 60 ps | 27.6 ps | 27.6 ps | `signoff run`, clocks, run `b9` |
-| Slew at SS | at most 320 ps | 292.8 ps; release 1.2: 309.9 ps | 292.8 ps | `signoff run`, electrical, run `b9` |
-| IR drop | at most 3% | 2.13% on VSS, 1.11% on VDD (3 mW a memory) | 2.40% on VSS, 1.25% on VDD (3.4 mW a memory) | `signoff run`, ir, run `b9` |
-| Power, workload | none | 99.8 mW; release 1.2: 99.4 mW | 112.3 mW; release 1.2: 111.8 mW | `signoff run`, power, run `b9` |
-| Cells and cell area | none | 88,148 cells, 12,518.7 um2; release 1.2: 89,588 and 12,614.5 um2 | the same | `signoff run`, run `b9` |
-| SLVT share | at most 32% | 24.30%; release 1.2: 23.87% | the same cells | own check, run `b9` |
-| Hold buffers | at most 1,000 after the tree | 1,058 after the tree, 109 at global route, 239 in the ECO (1,406, 102.5 um2), missed; release 1.2: 2,754, 52 and 24 (2,830, 206.3 um2) | the same | stage logs and `flow/scripts/hold_census.tcl`, run `b9` |
-| Utilization at the floorplan | 54% at RTL freeze | 53.45% on release 1.1's netlist, frozen die 236.736 x 157.824 um | the same | own check, run `b9` |
-| Routing | no violation | 0 router violations after the route and the ECO; drc check passed | the same | `signoff run`, run `b9` |
-| Liberty views against the netlist and sign-off | each port within 5 ps | 1.57 ps at SS, 1.48 ps at FF (func); 1.52 and 1.44 ps (test mode); each at both grades | the same views | `make handoff-check`, run `b9` |
-| Withdrawn memory shape | in no view | no `fakeram_256x128` in the hand-off files | the same | own check, run `b9` |
-| Scan shift | every chain | 16 chains of 669 or 670 flops, 734 bits each through every chain | | `make scan-shift`, run `b9` |
+| Setup, SS, 5% OCV, extracted | 0 ps | +108.8 ps (func), +7,512.9 ps (shift); release 1.3: +118.4 ps | +3.8 ps (func); release 1.3: +13.4 ps | `signoff run`, run `b10` |
+| Hold, SS, TT and FF | 0 ps | +25.5, +15.5 and +7.6 ps (func), +24.5, +15.5 and +7.6 ps (shift); release 1.3: +18.8, +16.9 and +9.2 ps | the same | `signoff run`, run `b10` |
+| Line-buffer read, macro to window register | one cycle, no exception | +197.7 ps at SS, +347.7 ps at FF; release 1.3: +190.6 ps at SS | +92.7 ps at SS, +242.7 ps at FF; release 1.3: +85.6 ps at SS | `make timing`, run `b10` |
+| Clock insertion delay | at most 350 ps | 342.8 ps at SS (the latest `former/g_row[7].ahead_register[62]`, a gated register), 235.9 ps at FF; release 1.3: 348.7 ps at SS | the same tree | `flow/scripts/clock_report.tcl` on run `b10`'s final database; own clock check passed at both grades |
+| Clock skew | at most 80 ps | 66.1 ps at SS, 51.3 ps at FF; release 1.3: 69.5 and 53.6 ps | the same tree | as above |
+| Port skew | at most 46.9 ps (41.7 ps at 1,200 MHz) | 30.7 ps at SS; release 1.3: 31.4 ps | 30.7 ps | `signoff run`, clocks, run `b10` |
+| Clock-pin slew at TT | at most 60 ps | 27.7 ps | 27.7 ps | `signoff run`, clocks, run `b10` |
+| Slew at SS | at most 320 ps | 299.6 ps; release 1.3: 292.8 ps | 299.6 ps | `signoff run`, electrical, run `b10` |
+| IR drop | at most 3% | 2.16% on VSS, 1.11% on VDD (3 mW a memory) | 2.43% on VSS, 1.25% on VDD (3.4 mW a memory) | `signoff run`, ir, run `b10` |
+| Power, workload | none | 99.5 mW; release 1.3: 99.8 mW | 112.0 mW; release 1.3: 112.3 mW | `signoff run`, power, run `b10` |
+| Cells and cell area | none | 87,750 cells, 12,487.5 um2; release 1.3: 88,148 and 12,518.7 um2 | the same | `signoff run`, run `b10` |
+| SLVT share | at most 32% | 24.38%; release 1.3: 24.30% | the same cells | own check, run `b10` |
+| Hold buffers | at most 1,000 after the tree | 838 after the tree, 100 at global route, 99 in the ECO (1,037, 75.6 um2), missed; release 1.3: 1,058, 109 and 239 (1,406, 102.5 um2) | the same | stage logs and `flow/scripts/hold_census.tcl`, run `b10` |
+| Utilization at the floorplan | 54% at RTL freeze | 53.45% on release 1.1's netlist, frozen die 236.736 x 157.824 um | the same | own check, run `b10` |
+| Routing | no violation | 0 router violations after the route and the ECO; drc check passed | the same | `signoff run`, run `b10` |
+| Liberty views against the netlist and sign-off | each port within 5 ps | 1.51 ps at SS, 1.44 ps at FF (func); 1.46 and 1.40 ps (test mode); each at both grades | the same views | `make handoff-check`, run `b10` |
+| Withdrawn memory shape | in no view | no `fakeram_256x128` in the hand-off files | the same | own check, run `b10` |
+| Scan shift | every chain | 16 chains of 669 or 670 flops, 734 bits each through every chain | | `make scan-shift`, run `b10` |
 | CI | about 20 minutes | 1,707 s on commit `0a20cf7`, from a clean clone with an empty HOME, passed; later commits change the stages after placement, documents and records, and add the `latency_bound` run beside placement; on `53f4e9d` it passed in 83 minutes on a machine loaded by a detailed route, not timed alone | | `.ci/run` |
 
 ## Status
@@ -182,22 +185,25 @@ stage gives a register that the tree builder hung on a branch net a clock buffer
 clock-pin slew at TT on `lane_reset/rst_local_n`).
 
 Open:
-- Run `b10`, the flow of main on release 1.3's RTL, is built to GDS but not signed off: its sign-off runs had not
-  ended at this commit (Releases). Its setup margin at 1,200 MHz is +3.8 ps at SS, against release 1.3's +13.4 ps.
-- The hold buffers after the tree are 1,406 in release 1.3 (1,058 at the repair, 109 at global route, 239 in the
-  ECO) against an aim of at most 1,000. At FF the repair's remain on the input ports (258, the input stream's
-  third gate clone reached only 27 ps of lead), on the staging registers' inputs behind the early input stream
-  (135), and on scan and data paths between branches. The ECO's 239 came from -8.5 ps of hold on the extracted
-  database, against -3.6 ps in release 1.2; the cause was not traced. The flow after the release (commit
-  `9fe7cd2`, run `b10`) gave 838, 100 and 99 (1,037), not signed off.
-- The insertion delay has 1.3 ps to spare at SS (348.7 ps), where the plan asked for a stated margin. Its latest
-  sinks are free registers of the window former behind a leaf that the tree stage moved onto another leaf's net,
-  which the second pass then moved behind a delay buffer; the flow after the release stops such a nested move.
-  The tree stage read 360.1 ps, over the 357 ps that the Specification allows for a final 350 ps.
+- The block is not signed off. `make signoff` on run `b10`'s build ended in `SIGNOFF OPEN` at both grades, with the
+  window-latency goals (below) as the only open items. Its setup margin at 1,200 MHz is +3.8 ps at SS, against
+  release 1.3's +13.4 ps (G6 below).
+- The hold buffers after the tree are 1,037 in run `b10` (838 at the repair, 100 at global route, 99 in the ECO)
+  against an aim of at most 1,000 (release 1.3: 1,406). At FF the repair's stand on the input ports (279 buffers on
+  236 load pins, 256 of them on the input stream's) and between branches of the tree (549 buffers on 588 load pins
+  that the census puts down to skew, 377 of them between gated branches), on data and scan paths alike
+  (`runs/b10_census_fast.txt`). The ECO's 99 came from -12.9 ps of hold on the extracted database; its cause was
+  not traced.
+- The insertion delay is 342.8 ps at SS in run `b10` (7.2 ps to spare; release 1.3: 348.7 ps, 1.3 ps to spare),
+  where the plan asked for a stated margin. Its latest sink is a gated register of the window former,
+  `former/g_row[7].ahead_register[62]` (`runs/b10_clock_final_slow.txt`). The tree stage read 357.4 ps, 0.4 ps over
+  the 357 ps that the Specification allows for a final 350 ps.
 - The free registers keep their own subtree, which leaves the trunk beside the root (review finding G6): in trials
   `f1` to `g4` clusters of them on the gates' tree became the latest sinks (367.9 ps at the tree stage) and did not
-  lower the hold buffers. The staging-select path, the worst at 1,200 MHz (+13.4 ps), still launches from that
-  subtree, 35.1 ps after its capturing register.
+  lower the hold buffers. The staging-select path, the worst at 1,200 MHz in release 1.3 (+13.4 ps), launched from
+  that subtree 35.1 ps after its capturing register. In run `b10` it is the worst again, `former/staging_read_select[9]`
+  to `former/window[999]` at +3.8 ps, its launch clock 42.6 ps after its capture clock
+  (`runs/b10_setup_1200_func_slow.rpt`).
 - Review findings K1 (a lead of about 59 ps for the input stream at SS), K2 (a check of each moved group's lead),
   K4 (a skew check in the tree stage) and K8 (a hold margin taken from all endpoints, both modes and both corners)
   are open; `doc/design_review.rst` gives each case.
