@@ -63,7 +63,7 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: platform synth scan floorplan pdn place place-check resize cts stitch repair grt route eco vt final timing stages census views gds congestion FORCE
+.PHONY: platform synth scan floorplan pdn place place-check resize cts stitch repair grt route eco vt final timing stages census hold-compare views gds congestion FORCE
 
 platform: $(PLATFORM_DIR).ready
 synth: $(DWC_DIR)/synth.v
@@ -275,6 +275,22 @@ $(DWC_DIR)/reports/clock_final_%.txt: $(DWC_DIR)/final.odb $(DWC_DIR)/final.spef
 	$(FLOW_ENV) ROOT=$(FLOW_ROOT) CLOCK_REPORT_CORNER=$* CLOCK_REPORT_DB=$< CLOCK_REPORT_SPEF=$(DWC_DIR)/final.spef \
 		CLOCK_REPORT=$@ $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/clock_report.tcl > $(FLOW_LOGS)/clock_final_$*.log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/clock_final_$*.log; exit 1; }
+
+# hold paths within 30 ps at the global-route stage and after routing, each
+# with the parasitics of its own stage, and their change endpoint by endpoint
+HOLD_PATHS = $(DWC_DIR)/reports/hold_paths
+hold-compare: $(HOLD_PATHS)_grt_slow.rpt $(HOLD_PATHS)_route_slow.rpt
+	for corner in slow fast; do \
+		echo "== $$corner"; \
+		python3 $(FLOW_ROOT)/scripts/hold_compare.py $(HOLD_PATHS)_grt_$$corner.rpt $(HOLD_PATHS)_route_$$corner.rpt || exit 1; \
+	done
+$(HOLD_PATHS)_grt_slow.rpt: $(DWC_DIR)/grt.odb $(FLOW_SCRIPTS)/hold_paths.tcl
+	$(FLOW_ENV) HOLD_PATHS_DB=$< HOLD_PATHS_OUT=$(HOLD_PATHS)_grt $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/hold_paths.tcl \
+		> $(FLOW_LOGS)/hold_paths_grt.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/hold_paths_grt.log; exit 1; }
+$(HOLD_PATHS)_route_slow.rpt: $(DWC_DIR)/route.odb $(DWC_DIR)/route.spef $(FLOW_SCRIPTS)/hold_paths.tcl
+	$(FLOW_ENV) HOLD_PATHS_DB=$< HOLD_PATHS_SPEF=$(DWC_DIR)/route.spef HOLD_PATHS_OUT=$(HOLD_PATHS)_route \
+		$(FLOW_OPENROAD) $(FLOW_SCRIPTS)/hold_paths.tcl > $(FLOW_LOGS)/hold_paths_route.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/hold_paths_route.log; exit 1; }
 
 # congestion picture of the global route, which needs a display
 # (xvfb-run) for the GUI to fill its heat map
