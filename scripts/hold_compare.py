@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Hold paths of the global-route stage against the same endpoints after routing.
-
-Usage: hold_compare.py GRT_REPORT ROUTE_REPORT [ROWS]
-The reports are those of flow/scripts/hold_paths.tcl for one corner.
-"""
+"""usage: hold_compare.py GRT_REPORT ROUTE_REPORT [ROWS]"""
 import re
 import sys
 

@@ -1,0 +1,91 @@
+Hold lost between global route and the routed database
+======================================================
+
+Run ``b10``'s ECO stage added 99 hold buffers. It read -12.9 ps of hold on the
+routed database with its SPEF, where the global-route stage had left every
+endpoint with at least 10 ps on its own estimate. To find what moved,
+``make hold-compare`` was run on run ``b10``'s build at commit ``c79833d``.
+It reads ``grt.odb`` with the global-route estimate, as the global-route stage
+ended, and ``route.odb`` with ``route.spef``, as the ECO starts. Both use the
+flow's constraints (both modes, ``clk`` at 833 ps), and the worst hold path of
+every endpoint within 30 ps is taken at SS and at FF. The same endpoint's two
+paths are then compared. The launch clock of a path from a port is the port's
+reference, the mean clock arrival of the registers in that session.
+
+.. list-table:: Endpoints by hold slack, run ``b10``
+   :header-rows: 1
+
+   * - Database
+     - Within 10 ps at SS
+     - Below 0 at SS
+     - Within 10 ps at FF
+     - Below 0 at FF
+   * - Global route, estimated
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Routed, extracted
+     - 1
+     - 1
+     - 66
+     - 3
+
+At FF, six of the 66 had more than 30 ps at global route. For the other 60,
+the mean change from global route to the routed database is as follows
+(``make hold-compare``):
+
+.. list-table:: Mean change at FF, ps
+   :header-rows: 1
+
+   * - Start
+     - Endpoints
+     - Slack
+     - Data path
+     - Launch clock
+     - Capture clock
+   * - Ports
+     - 14
+     - -11.83
+     - -2.29
+     - -14.30
+     - -8.65
+   * - Registers
+     - 46
+     - -5.44
+     - -1.46
+     - -14.25
+     - -10.94
+
+The worst endpoint at SS is the one that the ECO started from::
+
+   endpoint                          routed     grt  change    data  launch capture  start
+   former/window[238]$_SDFF_PP0_     -12.90   17.87  -30.77  -21.54  -25.78  -17.89  scan_in[10]
+
+Its path is ``scan_in[10]``, then ``scan_in_buffer_10``, then the register's
+scan input. The wire after the buffer took 38.1 ps on the estimate and 24.7 ps
+extracted, and the buffer took 44.1 and 37.4 ps.
+
+Cause
+-----
+
+The clock network is faster with extracted wires than with the global-route
+estimate. The mean clock arrival fell by 17.0 ps at FF and by 25.8 ps at SS,
+while the capturing registers of the short paths fell by only 8 to 11 ps at FF.
+Those registers sit late on the tree, such as the window former's, at 351.0 ps
+at SS on the estimate. Every port budget is taken from the mean arrival, so a
+path from a port loses the difference. Between registers the launching
+branches fell about 3 ps more than the capturing ones. The data paths also
+shortened by 1.5 to 2.3 ps, and by 21.5 ps on the long scan-input wire above.
+The global-route stage's hold repair therefore aimed at slacks that routing
+then took back. This run does not show whether the estimate's clock wires or
+its signal wires are the larger share of the difference. The setup side and
+the TT corner were not compared.
+
+Not tried
+---------
+
+Two fixes are possible. The clock wires' resistance and capacitance at global
+route could be fitted to the extracted clock nets. Or the global-route repair
+could hold a larger margin on paths from ports and on paths into the latest
+branches. Neither was built here.

@@ -192,8 +192,10 @@ Open:
   against an aim of at most 1,000 (release 1.3: 1,406). At FF the repair's stand on the input ports (279 buffers on
   236 load pins, 256 of them on the input stream's) and between branches of the tree (549 buffers on 588 load pins
   that the census puts down to skew, 377 of them between gated branches), on data and scan paths alike
-  (`runs/b10_census_fast.txt`). The ECO's 99 came from -12.9 ps of hold on the extracted database; its cause was
-  not traced.
+  (`runs/b10_census_fast.txt`). The ECO's 99 came from -12.9 ps of hold on the extracted database. The clock tree
+  reads faster extracted than on the global-route estimate, by 17.0 ps at the mean arrival at FF (25.8 ps at SS),
+  and less at the late branches that capture, so 66 endpoints fell within the 10 ps margin at FF
+  (`runs/b10_eco_hold.rst`, `make hold-compare`).
 - The insertion delay is 342.8 ps at SS in run `b10` (7.2 ps to spare; release 1.3: 348.7 ps, 1.3 ps to spare),
   where the plan asked for a stated margin. Its latest sink is a gated register of the window former,
   `former/g_row[7].ahead_register[62]` (`runs/b10_clock_final_slow.txt`). The tree stage read 357.4 ps, 0.4 ps over
@@ -270,6 +272,7 @@ as signed off. The constraints source `/opt/signoff/sdc.tcl` for the mean clock 
 | `make handoff` | GDS, LEF, Liberty of each mode and corner (max and min), netlist, SPEF and the SDC of each grade, mode and corner in `build/handoff/` |
 | `make stages` | The worst path of each pipeline stage at SS, at each grade's period, in `build/dwc/reports/` |
 | `make census` | Hold buffers of each stage by cause and unit, and clock arrival by branch on the tree stage's and the final database, at SS and FF, in `build/dwc/reports/` |
+| `make hold-compare` | Hold paths within 30 ps on the global-route database with its estimate and on the routed database with its SPEF, at SS and FF, and their change endpoint by endpoint (data, launch clock, capture clock) |
 | `make own-checks` | The project's own checks on the databases in `build/dwc/` |
 | `make scan-shift` | The scan shift simulation on the routed netlist |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` of both grades side by side, the acceptance figures (window latencies, line-buffer read, timing of each grade), the hand-off check and the own checks at each grade, and the scan shift |

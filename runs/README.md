@@ -26,6 +26,7 @@
 | `b9`, release 1.3 | `b0e59c9` (flow `0a20cf7`) | `make signoff THREADS=8` on a clean clone beside the locked files; `signoff run --record` of both grades SIGNOFF PASS (28 passed each); the plain runs inside `make signoff` SIGNOFF PASS (29 passed each, `record` against release 1.2's within its tolerances); hand-off check, own checks (insertion 348.7 ps, skew 69.5 ps at SS) and scan shift passed | +118.4 at 938 ps, +13.4 at 833 ps | 0 | +9.2 at FF (func and shift) | 0 | 0 router; drc passed | 12,518.7 placed | `release_1.3.rst`, `b9_*.rpt`, `b9_clock_final_*.txt`, `b9_census_fast.txt` |
 | Tree and chain trials e1 to h8 on `b8a`'s placed database | flows of this session (`4333477` to `9fe7cd2`) | clock tree to global route, 4 threads (h4 at 8) | h6: +11.1 at 833 ps after the global-route repair; h8: +10.0 | | h6: 1,058 hold buffers at repair and 109 at global route; h8: 838 and 100 | | | | `release_1.3.rst` |
 | `b10`, flow of main | `b0e59c9` (flow `38512ff`) | `make final` at 8 threads on a clean clone beside the locked files: GDS, 0 router violations after route and ECO; `signoff run --record` of both grades SIGNOFF OPEN (27 passed each, open: goals); `make signoff THREADS=8` on its build SIGNOFF OPEN at both grades (28 passed each, `record` among them, open: the window-latency goals), hand-off check, own checks (insertion 342.8 ps, skew 66.1 ps at SS) and scan shift passed, `latency-bound` its listed miss | +108.8 at 938 ps, +3.8 at 833 ps | 0 | 838 hold buffers at repair, 100 at global route, 99 in the ECO (1,037); +7.6 at FF (func and shift) | 0 | 0 router; drc passed | 12,487.5 placed | `routed_b10.png`, `units_b10.png`, `b10_*.rpt`, `b10_timing.txt`, `b10_signoff.txt`, `b10_clock_final_*.txt`, `b10_census_fast.txt` |
+| Hold from global route to the routed database, run `b10` | `b0e59c9` (flow `c79833d`) | `make hold-compare` on run `b10`'s `grt.odb` (estimate) and `route.odb` (`route.spef`), SS and FF | | | routed: 66 endpoints within 10 ps at FF, 3 below 0, worst -12.90 ps at SS; global route: none within 10 ps | | | | `b10_eco_hold.rst` |
 
 WNS and TNS are setup at the slow corner (WC libraries, 5% derates, 28 ps uncertainty), with ideal clocks after the placer's
 own repair for the placement rows, and from `signoff run` on the extracted routed block for `b2`. Cell area is the standard-cell area after the scan swap, without macros (7,022 um2 for the ten macros).
