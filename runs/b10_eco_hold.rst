@@ -82,10 +82,81 @@ then took back. This run does not show whether the estimate's clock wires or
 its signal wires are the larger share of the difference. The setup side and
 the TT corner were not compared.
 
+Capacitance of the estimate
+---------------------------
+
+To test whether the estimate's capacitance alone makes the difference, the
+global-route database was timed again with the capacitance of M2 to M7 scaled
+(``HOLD_PATHS_CAP_SCALE`` in ``flow/scripts/hold_paths.tcl``, then
+``scripts/hold_compare.py`` against the same routed reports). The table gives
+the mean change at FF from the scaled estimate to the routed database.
+
+.. list-table:: Mean change at FF with the estimate's capacitance scaled, ps
+   :header-rows: 1
+
+   * - Scale
+     - Start
+     - Endpoints
+     - Slack
+     - Data path
+     - Launch clock
+     - Capture clock
+   * - 1.0
+     - Ports
+     - 14
+     - -11.83
+     - -2.29
+     - -14.30
+     - -8.65
+   * - 1.0
+     - Registers
+     - 46
+     - -5.44
+     - -1.46
+     - -14.25
+     - -10.94
+   * - 0.8
+     - Ports
+     - 14
+     - -10.96
+     - -0.17
+     - -2.74
+     - +4.46
+   * - 0.8
+     - Registers
+     - 47
+     - -5.00
+     - +0.04
+     - -3.29
+     - +1.64
+   * - 0.7
+     - Ports
+     - 14
+     - -10.17
+     - +1.62
+     - +4.58
+     - +11.13
+   * - 0.7
+     - Registers
+     - 47
+     - -4.62
+     - +0.73
+     - +2.47
+     - +8.03
+
+With 0.8 the data paths and the capture clocks agree to within about 4 ps.
+With 0.7 the mean clock arrival agrees to within 1.4 ps at SS and 0.2 ps at FF
+(``former/window[238]``'s path: 267.2 against 268.6 ps, and 181.1 against
+181.3 ps). The loss in slack stays at 10 to 11 ps from ports and about 5 ps
+between registers at every scale. A uniform scale moves the launch and capture
+clocks together, but routing delays the late capturing branches relative to
+the rest. So a single capacitance fit at global route would not have put these
+buffers at the global-route stage, and the difference lies in the branches'
+own routes. Which of those wires differ was not traced.
+
 Not tried
 ---------
 
-Two fixes are possible. The clock wires' resistance and capacitance at global
-route could be fitted to the extracted clock nets. Or the global-route repair
-could hold a larger margin on paths from ports and on paths into the latest
-branches. Neither was built here.
+A larger hold margin at global route, either on paths from ports or on paths
+into the latest branches, was not built. Neither was a fit of each layer's
+resistance and capacitance.

@@ -13,6 +13,22 @@ if {[info exists ::env(HOLD_PATHS_SPEF)]} {
     read_spef -corner slow $::env(HOLD_PATHS_SPEF)
     read_spef -corner fast $::env(HOLD_PATHS_SPEF)
 } else {
+    # signal layers' capacitance scaled, to fit the estimate to extraction
+    if {[info exists ::env(HOLD_PATHS_CAP_SCALE)]} {
+        set rc [open $platform/setRC.tcl]
+        set scaled 0
+        foreach line [split [read $rc] "\n"] {
+            if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+                set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $::env(HOLD_PATHS_CAP_SCALE)}]
+                puts "hold_paths: $layer capacitance [expr {$c * $::env(HOLD_PATHS_CAP_SCALE)}]"
+                incr scaled
+            }
+        }
+        close $rc
+        if {$scaled != 6} {
+            error "hold_paths: $scaled of the layers M2 to M7 found in $platform/setRC.tcl"
+        }
+    }
     set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
     global_route -start_incremental
     global_route -end_incremental
