@@ -31,8 +31,11 @@ reference, the mean clock arrival of the registers in that session.
      - 66
      - 3
 
-At FF, six of the 66 had more than 30 ps at global route. For the other 60,
-the mean change from global route to the routed database is as follows
+Each endpoint has a path in the group of ``clk`` and one in that of
+``scan_clk``, since the flow's constraints carry both modes, and each path is
+compared with the same endpoint and clock at global route. At FF 131 such
+paths are within 10 ps on the routed database. Eleven of them had more than
+30 ps at global route. For the other 120 the mean change is as follows
 (``make hold-compare``):
 
 .. list-table:: Mean change at FF, ps
@@ -45,22 +48,22 @@ the mean change from global route to the routed database is as follows
      - Launch clock
      - Capture clock
    * - Ports
-     - 14
+     - 28
      - -11.83
      - -2.29
-     - -14.30
-     - -8.65
+     - -14.32
+     - -8.67
    * - Registers
-     - 46
+     - 92
      - -5.44
      - -1.46
-     - -14.25
-     - -10.94
+     - -14.27
+     - -10.97
 
 The worst endpoint at SS is the one that the ECO started from::
 
-   endpoint                          routed     grt  change    data  launch capture  start
-   former/window[238]$_SDFF_PP0_     -12.90   17.87  -30.77  -21.54  -25.78  -17.89  scan_in[10]
+   endpoint                        clock     routed     grt  change    data  launch capture  start
+   former/window[238]$_SDFF_PP0_   clk       -12.91   17.86  -30.77  -21.55  -25.76  -17.87  scan_in[10]
 
 Its path is ``scan_in[10]``, then ``scan_in_buffer_10``, then the register's
 scan input. The wire after the buffer took 38.1 ps on the estimate and 24.7 ps
@@ -96,55 +99,55 @@ the mean change at FF from the scaled estimate to the routed database.
 
    * - Scale
      - Start
-     - Endpoints
+     - Paths
      - Slack
      - Data path
      - Launch clock
      - Capture clock
    * - 1.0
      - Ports
-     - 14
+     - 28
      - -11.83
      - -2.29
-     - -14.30
-     - -8.65
+     - -14.32
+     - -8.67
    * - 1.0
      - Registers
-     - 46
+     - 92
      - -5.44
      - -1.46
-     - -14.25
-     - -10.94
+     - -14.27
+     - -10.97
    * - 0.8
      - Ports
-     - 14
-     - -10.96
+     - 28
+     - -10.95
      - -0.17
-     - -2.74
-     - +4.46
+     - -2.80
+     - +4.38
    * - 0.8
      - Registers
-     - 47
+     - 94
      - -5.00
      - +0.04
-     - -3.29
-     - +1.64
+     - -3.36
+     - +1.56
    * - 0.7
      - Ports
-     - 14
-     - -10.17
+     - 28
+     - -10.15
      - +1.62
-     - +4.58
-     - +11.13
+     - +4.49
+     - +11.02
    * - 0.7
      - Registers
-     - 47
+     - 94
      - -4.62
      - +0.73
-     - +2.47
-     - +8.03
+     - +2.38
+     - +7.92
 
-With 0.8 the data paths and the capture clocks agree to within about 4 ps.
+With 0.8 the data paths and both clocks agree to within 4.4 ps.
 With 0.7 the mean clock arrival agrees to within 1.4 ps at SS and 0.2 ps at FF
 (``former/window[238]``'s path: 267.2 against 268.6 ps, and 181.1 against
 181.3 ps). The loss in slack stays at 10 to 11 ps from ports and about 5 ps
