@@ -11,6 +11,7 @@ module dwc_tb;
   localparam int RESET_CYCLES = 4;
   localparam int READY_EDGE = 3;
   localparam int ERROR_CYCLES = 32;
+  localparam int ERROR_FALL_CYCLES = 4;
   localparam int REFILL_GAP = 4;
   localparam int REFILL_BEATS = 6;
   // issue of a lane group to its output beat, from the pipeline table
@@ -691,22 +692,25 @@ module dwc_tb;
   // A valid header of a few channels gives the word count W. A long packet
   // ends on a header with C = 0 and in_tlast high, so however the engine
   // reads the rest of a bad packet, it is still in error afterwards; the
-  // discarded rows that follow end on in_tlast too.
-  function automatic void stage_malformed(int kind);
+  // discarded rows that follow end on in_tlast too. A short packet keeps
+  // cut coefficient beats when cut is given, and the header is drawn again
+  // until W is larger than cut.
+  function automatic void stage_malformed(int kind, int cut = -1);
     int code[MAX_CHANNELS];
     int channels;
     int total;
-    int cut;
     word_t header;
     word_t data[$];
     bit last[$];
     bit user[$];
     packet_status_t want;
     dwc_layer layer = new;
-    random_codes(code, 0, 3);
-    channels = signed_range(2, 5);
-    header = make_header(random_word(), channels, signed_range(1, 4), code);
-    total = header_words(header, channels);
+    do begin
+      random_codes(code, 0, 3);
+      channels = signed_range(2, 5);
+      header = make_header(random_word(), channels, signed_range(1, 4), code);
+      total = header_words(header, channels);
+    end while (kind == BAD_SHORT && cut >= total);
     data.push_back(header);
     case (kind)
       BAD_ZERO_CHANNELS: begin
@@ -724,7 +728,8 @@ module dwc_tb;
         want = PACKET_BAD_HEADER;
       end
       BAD_SHORT: begin
-        cut = signed_range(0, total - 1);
+        if (cut < 0)
+          cut = signed_range(0, total - 1);
         for (int b = 1; b <= cut; b++)
           data.push_back(random_word());
         want = PACKET_SHORT;
@@ -1504,6 +1509,42 @@ module dwc_tb;
     drain(20);
   endtask
 
+  // A bad packet that ends on in_tlast leaves nothing to discard, so a valid
+  // packet straight after it must be taken, with cfg_error low four cycles
+  // after its last beat, and its frame computed. Without at_once the valid
+  // packet waits for the error, and cfg_error must stay high up to its last
+  // beat. With at_once it follows in the next beats.
+  task automatic config_after_error(int kind, int cut, bit at_once);
+    int code[MAX_CHANNELS];
+    string what;
+    dwc_layer layer;
+    what = $sformatf("malformed packet kind %0d", kind);
+    if (kind == BAD_SHORT)
+      what = $sformatf("%s with %0d coefficient beats", what, cut);
+    stage_malformed(kind, cut);
+    if (!at_once) begin
+      send_staged();
+      expect_error(what);
+    end
+
+    random_codes(code, 0, 3);
+    layer = stage_config(signed_range(1, 4), 2, code, PLAIN);
+    staged[staged.size() - 1].mark = 1'b1;
+    mark_cycle = -1;
+    send_staged();
+    while (mark_cycle < 0)
+      @(negedge clk);
+    error_expected = 0;
+    wait_cycles(ERROR_FALL_CYCLES);
+    if (cfg_error)
+      fail($sformatf("cfg_error is high %0d cycles after the last beat of a valid configuration sent %s a %s",
+                     ERROR_FALL_CYCLES, at_once ? "at once after" : "after the error from", what));
+
+    void'(stage_frame(layer, PLAIN));
+    send_staged();
+    drain(20);
+  endtask
+
   task automatic run_malformed();
     cycle_limit = 30000;
     in_gap_pct = 10;
@@ -1527,6 +1568,17 @@ module dwc_tb;
     drain(100);
     checked_frame();
     checked_frame();
+
+    // valid packet straight after a bad one
+    for (int at_once = 0; at_once <= 1; at_once++) begin
+      config_after_error(BAD_ZERO_CHANNELS, -1, at_once);
+      config_after_error(BAD_MANY_CHANNELS, -1, at_once);
+      config_after_error(BAD_ZERO_HEIGHT, -1, at_once);
+      config_after_error(BAD_LONG, -1, at_once);
+      for (int cut = 0; cut <= 3; cut++)
+        config_after_error(BAD_SHORT, cut, at_once);
+      config_after_error(BAD_SHORT, signed_range(4, 10), at_once);
+    end
   endtask
 
   task automatic traffic(int channels, int height, int frames);

@@ -184,6 +184,11 @@ not touched, a different pin in each attempt; routing from the guides ended clea
 stage gives a register that the tree builder hung on a branch net a clock buffer of its own (run `b3`: 75.8 ps of
 clock-pin slew at TT on `lane_reset/rst_local_n`).
 
+The testbench run `malformed` sends a valid configuration packet straight after each kind of bad packet that ends
+on `in_tlast` (bad header, too long, and too short with 0 to 3 and 4 to 10 coefficient beats), once after
+`cfg_error` has risen and once without waiting for it. `cfg_error` must be low four cycles after the
+valid packet's last beat, and the frame after it is checked against the model.
+
 Open:
 - The block is not signed off. `make signoff` on run `b10`'s build ended in `SIGNOFF OPEN` at both grades, with the
   window-latency goals (below) as the only open items. Its setup margin at 1,200 MHz is +3.8 ps at SS, against
