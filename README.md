@@ -162,7 +162,7 @@ signoff` on main at `7bffc8a` found every stage of run `b10` up to date and rebu
 | Liberty views against the netlist and sign-off | each port within 5 ps | 1.51 ps at SS, 1.44 ps at FF (func); 1.46 and 1.40 ps (test mode); each at both grades | the same views | `make handoff-check`, run `b10` |
 | Withdrawn memory shape | in no view | no `fakeram_256x128` in the hand-off files | the same | own check, run `b10` |
 | Scan shift | every chain | 16 chains of 669 or 670 flops, 734 bits each through every chain | | `make scan-shift`, run `b10` |
-| CI | about 20 minutes | 1,707 s on commit `0a20cf7`, from a clean clone with an empty HOME, passed; later commits add the `latency_bound` run beside placement; on `2738bed` it passed in 2,778 s (placement 2,445 s at 8 threads) beside two timing sessions of 2 threads, not timed alone | | `.ci/run` |
+| CI | about 20 minutes | 1,707 s on commit `0a20cf7`, from a clean clone with an empty HOME, passed; later commits add the `latency_bound` run beside placement; on `2738bed` it passed in 2,778 s (placement 2,445 s at 8 threads) beside two timing sessions of 2 threads, not timed alone; on `c42012c`, alone on the machine, in 2,476 s (placement 2,052 s) | | `.ci/run` |
 
 ## Status
 
@@ -230,8 +230,8 @@ Open:
   of a frame; `runs/flush_latency.rst`, whose attempts 2 and 3 were worked out but not built).
 - Mutant survivor `commit_rows[4]` stuck at 1: it changes no port; a check on the macro enables catches it but must
   reach inside the design, which the testbench may not do.
-- CI takes 1,707 s on commit `0a20cf7` and 2,778 s on `2738bed` (not alone on the machine), over its aim of 20
-  minutes: placement's two timing passes take most of it
+- CI takes 1,707 s on commit `0a20cf7`, 2,778 s on `2738bed` (not alone on the machine) and 2,476 s on `c42012c`
+  (placement 2,052 s), over its aim of 20 minutes: placement's two timing passes take most of it
   (`runs/placement_time.rst`). Taking the synthesis buffers out before placement cut placement from 1,738 to 277 s
   at 4 threads in attempt 2 of `runs/speed_grade_1200.rst`, but left the layout 8 ps short of the global-route
   margin at 833 ps, so it was not taken.
